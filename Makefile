@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .ONESHELL:
 .DELETE_ON_ERROR:
 
-THREADS := 4
+THREADS := 8
 PARTITION := build/pcv_partition
 LOGS := $(PARTITION)/logs
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
@@ -47,7 +47,8 @@ PICTURE_SUM := $(call stamp,$(PARTITION)/place.png,flow/scripts/picture.py,$(PLA
 CTS_SUM := $(call stamp,$(PARTITION)/4_cts.odb,flow/scripts/common.tcl flow/scripts/cts.tcl flow/partition/cts.tcl flow/partition/repair.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(PLACE_SUM))
 GRT_SUM := $(call stamp,$(PARTITION)/5_1_grt.odb,flow/scripts/common.tcl flow/scripts/global_route.tcl flow/partition/route.tcl flow/partition/repair.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(CTS_SUM))
 ROUTE_SUM := $(call stamp,$(PARTITION)/5_2_route.odb,flow/scripts/common.tcl flow/scripts/detail_route.tcl flow/partition/route.tcl,$(GRT_SUM))
-FINAL_SUM := $(call stamp,$(PARTITION)/final.odb,flow/scripts/common.tcl flow/scripts/final.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(ROUTE_SUM))
+ECO_SUM := $(call stamp,$(PARTITION)/5_3_eco.odb,flow/scripts/common.tcl flow/scripts/eco.tcl flow/partition/route.tcl $(TIMING_INPUTS),$(ROUTE_SUM))
+FINAL_SUM := $(call stamp,$(PARTITION)/final.odb,flow/scripts/common.tcl flow/scripts/final.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(ECO_SUM))
 GDS_SUM := $(call stamp,$(PARTITION)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py,$(FINAL_SUM) $(shell klayout -v))
 LEF_SUM := $(call stamp,$(PARTITION)/pcv_partition.lef,flow/scripts/common.tcl flow/scripts/abstract.tcl,$(FINAL_SUM))
 VIEW_CORNERS := SS TT FF
@@ -57,7 +58,7 @@ ROUTE_PICTURE_SUM := $(call stamp,$(PARTITION)/route.png,flow/scripts/route_pict
 # A constraint that matches nothing is only a warning in OpenSTA, so the stage logs are searched for it.
 check_log = ! grep -E '\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)
 
-.PHONY: all synth floorplan pdn place picture cts grt route final gds views route-picture ci-flow check-floorplan test clean
+.PHONY: all synth floorplan pdn place picture cts grt route eco final gds views route-picture ci-flow check-floorplan test clean
 
 all: place picture gds views route-picture
 
@@ -69,6 +70,7 @@ picture: $(PARTITION)/place.png
 cts: $(PARTITION)/4_cts.odb
 grt: $(PARTITION)/5_1_grt.odb
 route: $(PARTITION)/5_2_route.odb
+eco: $(PARTITION)/5_3_eco.odb
 final: $(PARTITION)/final.odb
 gds: $(PARTITION)/final.gds
 views: $(PARTITION)/pcv_partition.lef $(foreach corner,$(VIEW_CORNERS),$(PARTITION)/pcv_partition_$(corner).lib)
@@ -127,8 +129,12 @@ $(PARTITION)/5_2_route.odb: $(PARTITION)/5_2_route.odb.sha256 | $(PARTITION)/5_1
 	$(call openroad_stage,$(PARTITION)/5_1_grt.odb,flow/scripts/detail_route.tcl,flow/partition/route.tcl)
 	grep -E "^(router violations|antenna violations|unrouted nets)" $(LOGS)/5_2_route.log
 
-$(PARTITION)/final.odb: $(PARTITION)/final.odb.sha256 | $(PARTITION)/5_2_route.odb
-	$(call openroad_stage,$(PARTITION)/5_2_route.odb,flow/scripts/final.tcl,)
+$(PARTITION)/5_3_eco.odb: $(PARTITION)/5_3_eco.odb.sha256 | $(PARTITION)/5_2_route.odb
+	$(call openroad_stage,$(PARTITION)/5_2_route.odb,flow/scripts/eco.tcl,flow/partition/route.tcl)
+	grep -E "^((before|after) eco|worst slack|tns|eco:|router violations|unrouted nets)" $(LOGS)/5_3_eco.log
+
+$(PARTITION)/final.odb: $(PARTITION)/final.odb.sha256 | $(PARTITION)/5_3_eco.odb
+	$(call openroad_stage,$(PARTITION)/5_3_eco.odb,flow/scripts/final.tcl,)
 	grep -E "^(worst slack|tns|clock latency|final:)" $(LOGS)/final.log
 
 # The .lyt finds its LEFs from the DEF's folder, and a DEF streamed from elsewhere loses its vias. The
@@ -142,7 +148,8 @@ $(PARTITION)/final.gds: $(PARTITION)/final.gds.sha256 | $(PARTITION)/final.odb
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pcv_partition -rd in_def=$(PARTITION)/final.def \
 	  -rd in_files="$$cells" -rd seal_file= -rd layer_map= -rd tech_file=$(PARTITION)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/final_gds.log 2>&1 || { tail -20 $(LOGS)/final_gds.log; rm -f $@; exit 1; }
-	! grep -iE 'error|not found|cannot' $(LOGS)/final_gds.log || { rm -f $@; exit 1; }
+	! grep -iE 'error|warning' $(LOGS)/final_gds.log | grep -vE 'DEF UNITS does not match|Matches GDS_ALLOW_EMPTY' \
+	  || { rm -f $@; exit 1; }
 	echo "final_gds $$((SECONDS - start)) s" >> $(LOGS)/runtime.log
 
 # views for the cluster

@@ -10,6 +10,10 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 source [file join [file dirname [info script]] partition_common.sdc]
 
 # scan enable
-# scan_en is timed here rather than held, so that the flow also repairs hold on the shift paths.
-set_input_delay {*}$core_mean -max [expr {0.50 * $core_period}] [get_ports scan_en]
+# scan_en is left free here rather than held, so that the flow also repairs hold on the shift paths.
+# Sign-off holds it at 0 or 1 in every mode, so its own tree needs no hold buffers, which would only
+# cost setup, and it takes no input budget.
+set_input_delay {*}$core_mean -max 0 [get_ports scan_en]
 set_input_delay {*}$core_mean -min 0 [get_ports scan_en]
+# the tree of scan_en is constant in every sign-off mode
+set_false_path -hold -from [get_ports scan_en]

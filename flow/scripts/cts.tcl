@@ -6,6 +6,9 @@ read_constraints
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 
+# The scan flops are barred from synthesis only, and repair may size them.
+unset_dont_use [get_lib_cells */SDFH*]
+
 # The platform's clock wire is 51 ohm/um, and the tree runs on M5 with 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -117,27 +120,19 @@ set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 estimate_parasitics -placement
 
-# memories level with the registers
-# The registers outside the clock gates are clocked after the mean, and a memory clocked after the
-# registers that feed it needs more hold buffers on top of its 50 ps hold time. A memory buffer that
-# is late moves up the tree one level at a time.
-proc late_arrival {pins} {
+# late memories up the tree
+# A memory clocked after the registers that feed it needs hold buffers on top of its 50 ps hold time,
+# so a late memory buffer feeds from the net that feeds its own driver instead, one level at a time.
+proc sink_arrival {buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
 }
-set register_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-    lappend register_pins $pin
-  }
-}
-set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]] \
-  / [llength $register_pins]}]
-foreach buffer $memory_buffers {
-  set pins [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
-  while {[late_arrival $pins] > $register_mean + $memory_clock_tolerance} {
-    set feed [[$buffer findITerm A] getNet]
+
+proc raise_buffer {buffer limit} {
+  while {[sink_arrival $buffer] > $limit} {
     set driver NULL
-    foreach iterm [$feed getITerms] {
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
@@ -149,9 +144,73 @@ foreach buffer $memory_buffers {
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     estimate_parasitics -placement
   }
-  puts [format "memory clock: %s from %s, late %.1f ps against the registers' mean of %.1f" [$buffer getName] \
-    [[[$buffer findITerm A] getNet] getName] [late_arrival $pins] $register_mean]
 }
+
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]] \
+  / [llength $register_pins]}]
+foreach buffer $memory_buffers {
+  raise_buffer $buffer [expr {$register_mean + $memory_clock_tolerance}]
+  puts [format "memory clock: %s from %s, late %.1f ps against the registers' mean of %.1f" [$buffer getName] \
+    [[[$buffer findITerm A] getNet] getName] [sink_arrival $buffer] $register_mean]
+}
+# late port registers up the tree
+# The registers at the ports must stay within a few per cent of the period of the mean arrival, which
+# the port budgets count from. A leaf that clocks one of them late feeds from one level higher.
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master] || [string match DFF* $master]} {
+            if {[[$iterm getMTerm] getName] in {D Q QN}} {
+              dict set found $inst 1
+            }
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach other [$inst getITerms] {
+              if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $found]
+}
+
+set port_buffers {}
+foreach inst [port_registers] {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      dict set port_buffers [$iterm getInst] 1
+    }
+  }
+}
+set raised 0
+foreach buffer [dict keys $port_buffers] {
+  if {[sink_arrival $buffer] > $register_mean + $port_clock_tolerance} {
+    raise_buffer $buffer [expr {$register_mean + $port_clock_tolerance}]
+    incr raised
+  }
+}
+puts "port clock: $raised of [dict size $port_buffers] port register leaves raised"
+
 puts "before repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1

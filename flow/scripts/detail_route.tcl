@@ -33,3 +33,7 @@ if {$violations > 0 || $antenna_violations > 0 || $unrouted > 0} {
   utl::error FLW 601 "routing is not clean, see $reports-failed.odb"
 }
 write_db $::env(STAGE_OUTPUT)
+
+# parasitics for the eco, once the database is written
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports.spef

@@ -4,7 +4,7 @@ load_clocked_input
 set block [ord::get_db_block]
 set output [file rootname $::env(STAGE_OUTPUT)]
 
-# fill, filler and decap cells in every gap, taps kept
+# filler and decap cells in every gap, around the taps
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
@@ -15,7 +15,6 @@ foreach net {VDD VSS} {
 }
 
 # every row site covered
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -57,7 +56,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     dict incr counts macros
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName] -> kind]} {
-    dict incr counts $kind
+    dict incr counts [dict get {TAPCELL taps FILLER fillers DECAP decaps} $kind]
   } else {
     dict incr counts cells
   }

@@ -2,6 +2,10 @@ source [file dirname [info script]]/common.tcl
 
 load_clocked_input
 set block [ord::get_db_block]
+
+# The scan flops are barred from synthesis only, and repair may size them.
+unset_dont_use [get_lib_cells */SDFH*]
+
 set reports [file rootname $::env(STAGE_OUTPUT)]
 set tech [ord::get_db_tech]
 puts [format "routing layers: signals %s to %s, clock %s to %s" \
@@ -36,6 +40,16 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports.congestion_repair.rpt
+
+# Legalisation moves hold by several ps, and hold buffers that it pushes out of the crowded ingress
+# strip leave long wires behind, so slew and hold are repaired once more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports.congestion_hold.rpt
 global_connect
 
 # results

@@ -105,7 +105,8 @@ proc output_net {inst pin} {
 # Every SDFH gives only QN, so each flop holds its chain's data inverted once more than the one before.
 # scan_out replaces the tie that the RTL left on it, and each port gets a buffer of its own.
 set description [open [file dirname $::env(STAGE_OUTPUT)]/scan_chains.txt w]
-puts $description "# chain scan_in scan_out flops inverting; then chain, position, flop, inverted from scan_in"
+puts $description "# chain INDEX SCAN_IN SCAN_OUT FLOPS INVERTING"
+puts $description "# INDEX POSITION_FROM_SCAN_IN FLOP INVERTED_FROM_SCAN_IN"
 set ties {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [lindex $chain_ports $chain] scan_input scan_output
