@@ -1,23 +1,27 @@
-module pcv_bcast (
-  input  logic         core_clk,
-  input  logic         core_rst_n,
-  input  logic         scan_en,
+module pcv_bcast
+  import pcv_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  scan_en,
 
-  input  logic         cmd_req,
-  input  logic [7:0]   cmd_row,
-  input  logic [127:0] cmd_data,
-  output logic         cmd_ack,
+  input  logic                  cmd_req,
+  input  logic [7:0]            cmd_row,
+  input  logic [127:0]          cmd_data,
+  output logic                  cmd_ack,
 
-  output logic         busy,
-  output logic         send,
-  output logic [7:0]   row,
-  output logic [127:0] data,
-  input  logic         ack_all,
-  input  logic         ack_any
+  output logic                  busy,
+  output logic                  send,
+  output logic [7:0]            row,
+  output logic [127:0]          data,
+  input  logic                  ack_all,
+  input  logic                  ack_any,
+  input  logic [PARTITIONS-1:0] held
 );
 
   logic req_synced;
   logic take;
+  logic running;
   logic copy_clk;
 
   pcv_sync u_req_sync (
@@ -27,7 +31,7 @@ module pcv_bcast (
     .sync_out (req_synced)
   );
 
-  assign take = req_synced && !cmd_ack && !busy;
+  assign take = req_synced && !cmd_ack && !running;
 
   // command handshake
   always_ff @(posedge core_clk) begin
@@ -43,15 +47,25 @@ module pcv_bcast (
   // broadcast handshake with every partition
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      busy <= 1'b0;
+      running <= 1'b0;
       send <= 1'b0;
     end else if (take) begin
-      busy <= 1'b1;
+      running <= 1'b1;
       send <= 1'b1;
     end else if (send && ack_all) begin
       send <= 1'b0;
-    end else if (busy && !send && !ack_any) begin
+    end else if (running && !send && !ack_any) begin
+      running <= 1'b0;
+    end
+  end
+
+  // A write stays in progress until every partition has it in its table, because a core reset
+  // loses a write that a partition still holds and must then set STATUS.error.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
       busy <= 1'b0;
+    end else begin
+      busy <= running || |held;
     end
   end
 

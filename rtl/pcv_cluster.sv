@@ -125,7 +125,8 @@ module pcv_cluster
     .row        (send_row),
     .data       (send_data),
     .ack_all    (ack_all),
-    .ack_any    (ack_any)
+    .ack_any    (ack_any),
+    .held       (held)
   );
 
   pcv_cfg_chain u_cfg_chain (

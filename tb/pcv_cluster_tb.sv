@@ -46,6 +46,9 @@ module pcv_cluster_tb;
   localparam logic [7:0] ROW_RANDOM = 8'h80;
   localparam logic [7:0] ROW_ZERO = 8'hc8;
   localparam logic [7:0] ROW_WRAP = 8'hcc;
+  localparam logic [7:0] ROW_HOLD = 8'hc9;
+  localparam logic [7:0] ROW_EARLY = 8'hca;
+  localparam logic [7:0] ROW_LATE = 8'hcb;
 
   // rows that differ only in bit 5
   localparam logic [7:0] ROW_TWIN_LOW = 8'h98;
@@ -1000,6 +1003,8 @@ module pcv_cluster_tb;
       bus_read(STATUS_ADDR, status);
       if ((status & STATUS_ZERO) != 32'h0)
         fail($sformatf("STATUS %h has reserved bits set", status));
+      if ((status & HELD) != 32'h0 && (status & (BCAST_BUSY | CORE_RESET)) == 32'h0)
+        fail($sformatf("STATUS %h shows a held write with bcast_busy low", status));
     endtask
 
     task wait_status(logic [31:0] mask, logic [31:0] value, string what, int reads = 300);
@@ -1675,7 +1680,7 @@ module pcv_cluster_tb;
         check_okay(results[i], "command under one-beat traffic");
       if (!results[5].data[0])
         fail($sformatf("STATUS %h right after a CMD write has cmd_busy low", results[5].data));
-      wait_status(BUSY | HELD, held_bits('1), "write not held under one-beat traffic");
+      wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "write not held under one-beat traffic");
       commit_row(ROW_A, source.variant_row(1));
 
       // the next broadcast waits for the held writes
@@ -1715,15 +1720,16 @@ module pcv_cluster_tb;
       wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "third broadcast not stalled");
       commit_row(ROW_B, source.variant_row(2));
       probe_new(ROW_B, source.variant_row(0), source.variant_row(2), "first frame after the stalled broadcast");
-      wait_status(BUSY, 0, "third broadcast did not end");
+      wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "third write not held");
       commit_row(ROW_C, source.variant_row(3));
       probe_new(ROW_C, source.variant_row(0), source.variant_row(3), "command taken while a DESC write waited");
+      wait_status(BUSY | HELD, 0, "third broadcast did not end with its held writes", 20);
       expect_read(DESC_ADDR, 32'hdead_beef, "DESC0 written while a command waited");
 
       // held bits clear as each slice goes idle
       send_command(ROW_D, source.variant_row(1));
       forget_pending(ROW_D);
-      wait_status(BUSY | HELD, held_bits('1), "fourth write not held");
+      wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "fourth write not held");
       commit_row(ROW_D, source.variant_row(1));
       running = '1;
       for (int p = 0; p < PARTITIONS; p++) begin
@@ -1731,6 +1737,7 @@ module pcv_cluster_tb;
         running[p] = 1'b0;
         wait_status(HELD, held_bits(running), $sformatf("held bit of partition %0d", p), 20);
       end
+      expect_status(BUSY, 0, "broadcast busy after the last held write");
       probe_new(ROW_D, source.variant_row(0), source.variant_row(1), "first frame after a drained write");
 
       // a held write meets a frame of the row one bit 5 away, then one of its own row
@@ -1738,7 +1745,7 @@ module pcv_cluster_tb;
       core_cycles(40);
       send_command(ROW_TWIN_HIGH, source.variant_row(1));
       forget_pending(ROW_TWIN_HIGH);
-      wait_status(BUSY | HELD, held_bits('1), "write to the upper twin row not held");
+      wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "write to the upper twin row not held");
       commit_row(ROW_TWIN_HIGH, source.variant_row(1));
       probe_new(ROW_TWIN_LOW, source.variant_row(0), source.variant_row(1), "lower twin row during a held write");
       expect_status(HELD, held_bits('1), "held write after a frame of the lower twin row");
@@ -1750,6 +1757,87 @@ module pcv_cluster_tb;
       core_cycles(300);
       drain("broadcast");
       check_counters_exact("broadcast");
+    endtask
+
+    function logic [127:0] next_content(logic [7:0] row);
+      return (source.table_rows[row] == source.variant_row(1)) ? source.variant_row(3) : source.variant_row(1);
+    endfunction
+
+    // partition 3 still holds an earlier write, so the broadcast of the next command waits on its cfg_ack
+    // while a fabric reset cuts the slave's request, and a new command follows in the first cycle after it
+    task held_broadcast_reset(int delay);
+      ahb_op_t transfers [$];
+      ahb_result_t results [$];
+      logic [127:0] hold_old;
+      logic [127:0] hold_new;
+      logic [127:0] early_old;
+      logic [127:0] early_new;
+      logic [127:0] late_old;
+      logic [127:0] late_new;
+      logic [31:0] status;
+      string what;
+      int holder;
+      holder = 3;
+      what = $sformatf("fabric reset %0d cycles into a broadcast held by partition %0d", delay, holder);
+      hold_old = source.table_rows[ROW_HOLD];
+      hold_new = next_content(ROW_HOLD);
+      early_old = source.table_rows[ROW_EARLY];
+      early_new = next_content(ROW_EARLY);
+      late_old = source.table_rows[ROW_LATE];
+      late_new = next_content(ROW_LATE);
+
+      // a write held by the one-beat packets of partition 3 alone
+      source.traffic_mode[holder] = TRAFFIC_SINGLE;
+      core_cycles(40);
+      send_command(ROW_HOLD, hold_new);
+      forget_pending(ROW_HOLD);
+      wait_status(CMD_BUSY | HELD, held_bits(8'(1 << holder)), {what, ": write not held in one partition"});
+      expect_status(BUSY | HELD, BCAST_BUSY | held_bits(8'(1 << holder)), {what, ": write held"});
+      commit_row(ROW_HOLD, hold_new);
+
+      // a command that waits for partition 3, then the reset
+      transfers.delete();
+      command_ops(transfers, ROW_EARLY, early_new);
+      ahb_run(transfers, results);
+      foreach (results[i])
+        check_okay(results[i], {what, ": waiting command"});
+      fabric_cycles(delay);
+      pulse_fabric_reset(1);
+
+      // STATUS and the next command from the first cycle
+      transfers.delete();
+      transfers.push_back(read_op(STATUS_ADDR));
+      command_ops(transfers, ROW_LATE, late_new);
+      transfers.push_back(read_op(STATUS_ADDR));
+      ahb_run(transfers, results, 1'b1);
+      foreach (results[i])
+        check_okay(results[i], {what, ": STATUS and the next command"});
+      if (results[0].data !== CMD_BUSY)
+        fail($sformatf("%s: STATUS %h in the first cycle after the reset", what, results[0].data));
+      if (results[1].waits == 0)
+        fail($sformatf("%s: DESC0 write in the first cycles after the reset without wait states", what));
+      if ((results[6].data & (BUSY | ERROR_FLAG | held_bits(8'(1 << holder)))) != (BUSY | held_bits(8'(1 << holder))))
+        fail($sformatf("%s: STATUS %h after the next command", what, results[6].data));
+
+      // the waiting command reached every partition but 3, and the next one none
+      for (int p = 0; p < PARTITIONS; p++)
+        if (p != holder)
+          models[p].write_row(ROW_EARLY, early_new);
+      probe_new(ROW_EARLY, early_old, early_new, {what, ": waiting command"});
+      probe_new(ROW_LATE, late_old, late_new, {what, ": next command while the other waits"});
+      read_status(status);
+      if ((status & (BUSY | ERROR_FLAG | held_bits(8'(1 << holder)))) != (BUSY | held_bits(8'(1 << holder))))
+        fail($sformatf("%s: STATUS %h while the command waits", what, status));
+
+      // partition 3 writes its held row once its traffic changes, then takes the waiting command, and the next follows
+      source.traffic_mode[holder] = TRAFFIC_MIXED;
+      wait_status(BUSY | HELD | ERROR_FLAG, 0, {what, ": commands did not finish"});
+      expect_read(CMD_ADDR, {24'h0, ROW_LATE}, {what, ": CMD"});
+      commit_row(ROW_EARLY, early_new);
+      commit_row(ROW_LATE, late_new);
+      probe_new(ROW_HOLD, hold_old, hold_new, {what, ": held write"});
+      probe_new(ROW_EARLY, early_old, early_new, {what, ": waiting command"});
+      probe_new(ROW_LATE, late_old, late_new, {what, ": next command"});
     endtask
 
     task test_fabric_reset();
@@ -1775,7 +1863,7 @@ module pcv_cluster_tb;
       core_cycles(40);
       send_command(ROW_A, source.variant_row(1));
       forget_pending(ROW_A);
-      wait_status(BUSY | HELD, held_bits('1), "write not held");
+      wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "write not held");
       commit_row(ROW_A, source.variant_row(1));
       send_command(ROW_B, source.variant_row(1));
       forget_pending(ROW_B);
@@ -1835,6 +1923,14 @@ module pcv_cluster_tb;
                       $sformatf("command cut by a fabric reset after %0d cycles", k));
         probe_new(ROW_AFTER + 8'(k), source.variant_row(0), 128'h0, $sformatf("command after a fabric reset, sweep %0d", k));
       end
+
+      // a broadcast held up by one partition, the reset swept over its first cycles
+      load_test_rows(ROW_HOLD, 3);
+      settle();
+      one_beat_states();
+      for (int k = 0; k < 8; k++)
+        held_broadcast_reset(k);
+      all_standard_states();
 
       // fabric reset during counter reads, with partition 7 stopped so that its counters stand still
       source.traffic_mode[7] = TRAFFIC_DRAIN;
@@ -1911,7 +2007,7 @@ module pcv_cluster_tb;
       bit refused;
       power_up();
       load_standard_table();
-      load_test_rows(ROW_A, 3);
+      load_test_rows(ROW_A, 4);
       settle();
       set_traffic(TRAFFIC_MIXED);
       core_cycles(300);
@@ -1962,7 +2058,7 @@ module pcv_cluster_tb;
       core_cycles(40);
       send_command(ROW_A, source.variant_row(1));
       forget_pending(ROW_A);
-      wait_status(BUSY | HELD, held_bits('1), "write not held");
+      wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "write not held");
       for (int p = 0; p < PARTITIONS / 2; p++)
         idle_slot(p);
       wait_status(HELD, held_bits(upper_half()), "held writes of the idle slices");
@@ -1992,6 +2088,34 @@ module pcv_cluster_tb;
       settle();
       probe_new(ROW_A, source.variant_row(0), source.variant_row(1), "row rewritten after a core reset");
       probe_new(ROW_B, source.variant_row(1), source.variant_row(2), "row rewritten after a core reset");
+      core_cycles(200);
+
+      // the command has ended but partition 5 still holds its write, which a core reset then loses
+      one_beat_states();
+      source.traffic_mode[5] = TRAFFIC_SINGLE;
+      core_cycles(40);
+      send_command(ROW_D, source.variant_row(1));
+      forget_pending(ROW_D);
+      wait_status(CMD_BUSY | HELD, held_bits(8'b0010_0000), "write held in partition 5 alone");
+      for (int i = 0; i < 8; i++)
+        expect_status(BUSY | HELD, BCAST_BUSY | held_bits(8'b0010_0000), "write still held in partition 5");
+      for (int p = 0; p < PARTITIONS; p++)
+        if (p != 5)
+          models[p].write_row(ROW_D, source.variant_row(1));
+      assert_core_reset();
+      wait_status(CORE_RESET, CORE_RESET, "core reset not seen", 6);
+      expect_status(ERROR_FLAG, ERROR_FLAG, "core reset while partition 5 held a write");
+      core_cycles(20);
+      all_standard_states();
+      set_traffic(TRAFFIC_MIXED);
+      release_core_reset();
+      wait_status(CORE_RESET, 0, "core reset did not end");
+      expect_status(ERROR_FLAG | BUSY | HELD, ERROR_FLAG, "core reset that lost a held write");
+      bus_write(STATUS_ADDR, ERROR_FLAG);
+      probe_new(ROW_D, source.variant_row(0), source.variant_row(1), "held write lost by a core reset");
+      send_command(ROW_D, source.variant_row(1));
+      settle();
+      probe_new(ROW_D, source.variant_row(0), source.variant_row(1), "lost write sent again");
       core_cycles(200);
 
       // a command launched just before the reset is dropped
