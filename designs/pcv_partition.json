@@ -24,8 +24,7 @@
     "plusargs": [
       "+test=workload",
       "+test=same_channel",
-      "+test=zero_udp",
-      "+test=ip_options",
+      "+test=zero_udp,ip_options",
       "+test=table_writes",
       "+test=reset_traffic",
       "+test=malformed",
@@ -33,7 +32,8 @@
       "+test=long_packets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=padding,eop_controls"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,10 @@ The plan was reviewed before design work, for faults in ordinary operation,
 at limits, in errors and mode changes, and against its budgets. Each row
 gives the failing case, its severity, the change made, and the testbench run
 or flow run that covers it. Run names are those of ``tb/partition_runs.txt``
-and ``tb/cluster_runs.txt``.
+and ``tb/cluster_runs.txt``. The last five rows come from a second reading of
+the plan against the requirements, once the RTL was complete. Each case was
+turned into a test and run on the design as it stood, and the design was
+changed only where the test failed.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +25,7 @@ and ``tb/cluster_runs.txt``.
    * - VXLAN over IPv4 usually sends a zero outer UDP checksum, which then fails the lane.
      - High
      - Descriptor bit ``zero_none`` and two zero flags in the context word.
-     - partition ``test=zero_udp``
+     - partition ``test=zero_udp,ip_options``
    * - A fabric reset alone during a broadcast leaves partitions with mixed rows, or lets a late acknowledge complete the next command.
      - High
      - The engine copies the command into core registers and always finishes a broadcast. After a fabric reset, ``cmd_busy`` holds until the core's acknowledge is low. A core reset during a broadcast sets ``STATUS.error``.
@@ -30,7 +33,7 @@ and ``tb/cluster_runs.txt``.
    * - An IPv4 header with options (IHL 6) shares a parse state with IHL 5, so a fixed range sums the wrong bytes.
      - Medium
      - Range A may end at another layer's offset (``a_end`` = 2).
-     - partition ``test=ip_options``
+     - partition ``test=zero_udp,ip_options``
    * - With an SOP beat in every cycle the single-port table is never idle, so a table write waits for ever.
      - Medium
      - A holding register takes the write and acknowledges at once, serves matching SOP beats, and drains at the first cycle without a read or with a matching one. ``STATUS.held`` shows partitions that still hold a write.
@@ -63,3 +66,23 @@ and ``tb/cluster_runs.txt``.
      - Medium as reported
      - No change: budgets count from the mean clock arrival, so insertion is not spent from them while the top's registers are balanced to the partition's latency.
      - flat timing across the hierarchy at every cluster port, both modes and corners
+   * - A valid frame with non-zero Ethernet padding, or a tunnel whose inner frame is padded, summed its padding into the UDP or TCP checksum and failed the exact length checks.
+     - High
+     - Each length field declares an end. A UDP range stops at its own, a TCP range at the enclosing IP datagram's, and a declared end may lie below the byte count or the enclosing end, so trailing bytes are padding.
+     - partition ``test=padding,eop_controls``, random runs with padding
+   * - The drop, zero-checksum, length-check and pseudo-header controls of a descriptor are needed at EOP, long after the table was read at SOP.
+     - High as reported
+     - No change: the context word holds descriptor bits 16 to 0 of every lane, which include all four controls.
+     - partition ``test=padding,eop_controls``
+   * - A fabric reset while a broadcast waits on a partition that still holds an earlier write could let the end of that broadcast complete a command written after the reset.
+     - High as reported
+     - No change: the core lowers its acknowledge only after it has seen the request low and takes a command only when no broadcast runs, so the new command is broadcast after the waiting one.
+     - cluster ``test=fabric_reset``
+   * - A core reset after a command has ended, while a partition still holds its write, discards the write without setting ``STATUS.error``.
+     - High
+     - ``bcast_busy`` stays 1 until every partition's ``cfg_held`` is low, so a core reset before then sets ``STATUS.error``.
+     - cluster ``test=core_reset``, ``test=broadcast``
+   * - The memories' typical views were timed at SS and FF with a 10% derate, though ASAP7 cells take 1.49 times as long at SS and 0.70 times at FF, so every memory read path was about 100 ps optimistic at SS.
+     - Medium
+     - Memory delays take 1.57 late and 0.66 early, and their setup and hold times 1.66 on both sides, from the cells' measured ratios with 5% OCV.
+     - ``scripts/corner_ratios.py``, the partition's memory setup and hold at SS and FF

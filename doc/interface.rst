@@ -291,7 +291,8 @@ offset of layer i:
    * - ``A_end``, ``a_end`` = 2
      - ``off[a_param[1:0]]``
    * - ``A_end``, ``a_end`` = 3
-     - the packet's byte count
+     - the declared end ``D[t]`` of the lane's trim lane t where that is
+       known (see below), else the packet's byte count
    * - range B, ``b_kind`` = 1
      - ``off[b_layer] + 12`` up to, not including, ``off[b_layer] + 20``
    * - range B, ``b_kind`` = 2
@@ -307,6 +308,37 @@ Range A holds the positions p with ``A_start <= p < A_end`` and ``a_end``
 not 0. A range whose end is not above its start is empty. Every sum is
 taken over packet bytes only, so positions at or beyond the byte count add
 nothing, and a field byte beyond the byte count is not captured.
+
+Declared ends and padding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet may carry bytes after the end that its length fields declare, such
+as the padding of a short Ethernet frame or of an inner frame in a tunnel.
+These bytes belong to no checksum range and fail no length check.
+
+* A lane with ``len_kind`` not 0 has the declared end
+  ``D[l] = A_start + F + E``, with F the 16-bit length field and E as in the
+  length check below (a 17-bit sum, not reduced modulo 65536). ``D[l]`` is
+  known at a beat when both bytes of the length field lie in that beat or an
+  earlier beat of the packet, and within the byte count.
+* Lane l's enclosing lane is the highest-numbered lane k below l with
+  ``len_kind`` not 0 and ``A_start`` of lane k below ``A_start`` of lane l. A
+  lane may have none. Lanes are therefore assigned from the outer layers to
+  the inner ones (outer IPv4 header, outer UDP or TCP, inner IPv4 header,
+  inner UDP or TCP).
+* Lane l's trim lane t is l itself when its ``len_kind`` is not 0, else its
+  enclosing lane, if any.
+* With ``a_end`` = 3, a byte at position p of beat j lies in range A only if
+  ``D[t]`` is not known at beat j, or p is below ``D[t]``. The length of
+  range A, for ``ph_len``, is ``D[t] - A_start`` if ``D[t]`` is known at the
+  EOP beat, else the byte count minus ``A_start``, in both cases modulo
+  65536.
+
+A UDP lane thus sums up to the end given by its own length field, and a TCP
+lane, which has no length field, up to the end of the enclosing IP datagram.
+A field trims the bytes of its own beat and of later beats only, so a byte
+at or past ``D[t]`` in an earlier beat is summed. That happens only when a
+declared length is shorter than the header that holds it.
 
 Verdict
 -------
@@ -332,21 +364,23 @@ sum of the lane's masked words over the whole packet:
   within the packet and are 0.
 * ``len_err`` is 1 when ``len_kind`` is not 0 and any of these holds: a
   length field byte lies beyond the byte count; the packet is oversize;
-  ``A_start + F + E`` differs from the byte count, where F is the 16-bit
-  length field and E is 40 for ``len_kind`` = 3 and 0 otherwise.
+  ``D[l] = A_start + F + E`` is above the byte count, where F is the 16-bit
+  length field and E is 40 for ``len_kind`` = 3 and 0 otherwise; lane l has
+  an enclosing lane k whose ``D[k]`` is known at the EOP beat, and
+  ``D[l]`` is above ``D[k]``.
 
 ``out_csum_err[l]`` and ``out_len_err[l]`` give lane l's results.
 ``out_drop`` is 1 when some lane with ``drop`` = 1 has either error, or the
 beat is an orphan with EOP.
 
-With every layer's length check against the byte count, the nesting of the
-layers follows: an inner length that agrees with the byte count lies inside
-each outer one that also agrees. The checks are exact, so a frame padded
-beyond its IP length, such as a short frame padded to the Ethernet minimum,
-fails its length checks.
+Each length is checked against the byte count and against the length of
+the layer that encloses it, so the outer IP length must fit the packet, the
+UDP length the outer IP datagram and the inner IP length the UDP datagram.
+A declared end below the byte count or below its enclosing end is allowed,
+and the bytes after it are padding.
 
 Since offsets are below 256, every position above lies below 316, except
-the end of a range A with ``a_end`` = 3.
+the end of a range A with ``a_end`` = 3 and the declared ends.
 
 Table writes
 ------------
@@ -481,7 +515,7 @@ Addresses are byte addresses within the 4 KiB window.
      - a command has not yet been taken by the core, or its handshake has not yet returned to idle, or a fabric reset ended less than three fabric cycles ago
    * - 1
      - ``bcast_busy``
-     - the core is broadcasting a row
+     - the core is broadcasting a row, or a partition holds a broadcast row that has not yet reached its table
    * - 2
      - ``error``
      - a core reset met a command or broadcast in progress; sticky, cleared by writing 1
@@ -518,11 +552,14 @@ staging registers may be written again once ``cmd_busy`` falls.
 
 A broadcast drives one four-phase handshake to all eight partitions at once
 and ends when every partition has acknowledged and released. A command
-written while a broadcast runs is taken when that broadcast ends. Commands
-are taken and broadcast in the order written. A started broadcast always
-finishes, whatever the fabric side does. A packet whose SOP beat a
-partition takes at or after the edge at which its ``cfg_ack`` rose uses the
-new row.
+written while a broadcast runs is taken when that broadcast ends, even if a
+partition still holds the row, since each partition takes the next write
+only after its held write has reached its table. The command stays in
+progress, with ``bcast_busy`` at 1, until every partition has written the row
+into its table. Commands are taken and broadcast in the order written. A
+started broadcast always finishes, whatever the fabric side does. A packet
+whose SOP beat a partition takes at or after the edge at which its
+``cfg_ack`` rose uses the new row.
 
 Counter reads
 -------------
@@ -559,7 +596,10 @@ finishes. A command that was launched but not yet taken is either dropped or
 taken whole with the row staged before the reset. After a fabric reset,
 ``cmd_busy`` stays 1 for at least three fabric cycles and until the core has
 lowered its acknowledge of any earlier command, so that an old acknowledge
-never completes a new command. ``DESCn`` and ``CMD`` read 0 while those
+never completes a new command. The core lowers its acknowledge only after it
+has seen the request low, and a command launched after the reset is taken
+only when the running broadcast has ended, so commands keep their order
+across a fabric reset. ``DESCn`` and ``CMD`` read 0 while those
 three cycles run, and the writes and ``COUNT`` reads that arrive then wait.
 ``STATUS`` bits 1, 3 and 15:8 read 0 for two fabric cycles after the reset.
 
@@ -568,7 +608,9 @@ fabric side sees every core reset. A ``CMD`` write or a ``COUNT`` read that
 finds ``core_reset`` set, or during whose wait states the core enters reset,
 ends with an ERROR response and changes nothing. A command launched but not
 yet taken when the core enters reset is dropped. If the core enters reset
-while ``cmd_busy`` or ``bcast_busy`` is 1, ``error`` is set.
+while ``cmd_busy`` or ``bcast_busy`` is 1, ``error`` is set. This includes a
+command that has ended while a partition still holds its row, because the
+reset discards the held write and that partition keeps the old row.
 
 Requests that meet
 ------------------
@@ -593,6 +635,8 @@ Requests that meet
    * - ``COUNT`` read while the counter counts
      - the value before the count at the copy edge
    * - Fabric reset during a broadcast
-     - the broadcast finishes; the next command waits for the old acknowledge to fall
+     - the broadcast finishes; the next command waits for the old acknowledge to fall and is taken after the broadcast
    * - Core reset during a broadcast
      - ``error`` set; each partition holds the old or the new row
+   * - Core reset while a partition holds the row of an ended broadcast
+     - ``error`` set; that partition keeps the old row

@@ -32,13 +32,13 @@ egress ports hold their last beat.
    * - R2
      - range state: from the table and the offsets on SOP, else from the newest beat of the channel in R2 to R6, else from the context; the positions of the ranges and fields
    * - R3
-     - per-lane byte masks, byte count, captured field bytes
+     - captured field bytes, byte count, and the field state of an older beat of the channel
    * - R4
-     - masked words into the first carry-save levels of each lane's tree
+     - field state and declared end of each lane, and the byte limits of ranges A and B and of the valid bytes, with range A cut by its trim lane
    * - R5
-     - end of each tree and an end-around-carry add: the beat sum
+     - masked words into the first carry-save levels of each lane's tree, length checks and the pseudo-header length
    * - R6
-     - accumulate: the previous state of the channel plus the beat sum; the context write follows at the next edge
+     - end of each tree together with the previous sum of the channel, and an end-around-carry add; the context write follows at the next edge
    * - R7
      - egress registers with the EOP verdict
 
@@ -55,9 +55,10 @@ checksum tree is added back at bit 0. Each lane's tree is a carry-save tree
 whose carry vectors rotate by one bit, so every level stays 16 bits wide, and
 it ends in one end-around-carry adder. A nonzero set of terms never reduces
 to zero in such a tree, so the result is the canonical sum that
-:doc:`interface` defines. The pseudo-header protocol term enters the tree of
-an SOP beat as a 33rd word. The length term depends on the byte count and is
-added in the verdict.
+:doc:`interface` defines. The pseudo-header protocol term enters the tree of an SOP beat as a 33rd
+word, and the previous sum of the channel enters its last carry-save level,
+so that one end-around-carry adder gives the running sum. The length term
+depends on the byte count and is added in the verdict.
 
 Channel context and forwarding
 ------------------------------
@@ -92,22 +93,42 @@ which the offsets take 32, the descriptors 68 and the running state 144.
 The context is read once for each beat, at edge n+1, and written from R6,
 so the read cannot see the writes of the five older beats still in flight.
 The memory wrapper passes a write straight through to a read of the same
-word at the same edge, so the beat six ahead is seen. The state of the
-newer beats is forwarded in two places:
+word at the same edge, so the beat six ahead is seen. The state of the newer
+beats is forwarded in three places:
 
 * The range state (offsets and descriptors) is fixed at SOP. A beat takes it
   from the newest valid beat of its channel in R2 to R6, else from the
   context. The positions of the length and checksum fields belong to it, so
   a field in the beat right after the SOP is captured.
-* The running sum, the captured bytes and the zero flags change with every
-  beat. A beat in R5 takes them from the newest beat of its channel among R6
-  and a history of the last four context writes, else from the context word
-  read at edge n+1 and carried along. The match is computed one bank
-  earlier and registered as a one-hot select.
+* The length field state (the captured bytes and their taken flags) is
+  merged in s3, because a declared end cuts range A from the beat that
+  completes its field. A beat takes it from R4 when the newest beat of its
+  channel is one ahead. For an older beat, s2 picks it from R4, R5, R6, the
+  newest history entry or the context word, by the distance that the range
+  select has found, and registers it in R3.
+* The running sum and the checksum zero flags are added in s5. A beat takes
+  them from R6 when the newest beat of its channel is one ahead. For an older
+  beat, s4 picks them from R6, the last three context writes or the context
+  word read at edge n+1 and carried along, by a match computed in s3.
 
-The accumulate loop therefore runs only from R6 through the one-hot select
-and a 16-bit end-around-carry adder back to R6, and the memory is outside it.
-Beats of one channel never stall.
+Each beat also carries in R4 to R6 and in the newest history entry the cut
+of the channel's next beat, the number of its bytes below the declared end
+(0 to 64). The next beat thus applies an earlier field without an adder. The
+cut is not stored in the context word, and a beat that finds its field state
+there computes the cut in s2.
+
+The accumulate loop therefore runs only from R6 through a 2:1 select, one
+carry-save level and a 16-bit end-around-carry adder back to R6, and the
+field loop from R4 through a 2:1 select back to R4. The memory is outside
+both. Beats of one channel never stall.
+
+Three terms pass between lanes, and each starts from a register. The
+enclosing lane of every lane is found in s2 from the lanes' ``A_start`` and
+``len_kind`` and registered in R3 and R4. In s3 a lane whose range A runs to
+the packet end, and which has no length field of its own, takes the cut of
+its enclosing lane. In s4 each lane compares its declared end with that of
+its enclosing lane, and a lane without a length field takes its enclosing
+lane's end for the pseudo-header length.
 
 A 64-entry flip-flop array holds each channel's open flag and beat index.
 It is read and written in the R0 to R1 step, so its loop is one cycle, and
@@ -248,8 +269,8 @@ Budgets
 -------
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Every
-mode is timed at SS (0.63 V, 100 C) and FF, with 5% OCV derates on cells and
-nets and 10% on the memories, whose views are typical only.
+mode is timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with 5% OCV derates
+on cells and nets.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +298,67 @@ timing across the hierarchy confirms every cluster port.
 Revision A closes with extra setup margin in the partition, so that revision
 B's ECO at 943 ps touches well under the allowed 5% of each level's
 instances.
+
+The memories have timing views for the typical corner (0.70 V, 25 C) only.
+Their arcs are scaled to the slow and fast corners by the ratios that ASAP7's
+own cells show between the platform's TT, SS and FF Liberty files, and the 5%
+OCV is applied on top. ``scripts/corner_ratios.py`` reads the ratios in the R,
+L and SL flavours, for rise and fall, at 40 ps input slew and 5.76 fF load, and
+setup times at 40 ps on both pins. Its output is generated data. Setup times
+under 10 ps are left out, because the setup tables are uneven by a few ps.
+
+.. list-table:: Ratios of ASAP7 cells against TT
+   :header-rows: 1
+
+   * - Arcs
+     - SS/TT, largest
+     - FF/TT, smallest
+   * - clock to Q of DFFHQNx1 and SDFHx1
+     - 1.485
+     - 0.713
+   * - INV, BUF and NAND2
+     - 1.392
+     - 0.730
+   * - AO21, AO22, OA21 and OA211
+     - 1.493
+     - 0.698
+   * - setup time of DFFHQNx1 and SDFHx1
+     - 1.572
+     - 0.615
+
+Sign-off loads one corner at a time, and ``constraints/partition_corners.sdc``
+gives each corner its own factors. The flow repairs SS and FF in one session,
+where OpenSTA applies a derate at every corner alike, so it takes one set that
+is at least as pessimistic as both: the largest slow ratio times 1.05 for
+late, the smallest fast ratio times 0.95 for early, and the slow setup ratio
+times 1.05 for the setup and hold times (OpenSTA multiplies a hold time by the
+early factor). Every set keeps the 10% that the specification's limits demand
+at least on an instance with a typical view only.
+
+.. list-table:: Memory derates, early and late
+   :header-rows: 1
+
+   * - Where
+     - Clock to output
+     - Setup and hold time
+   * - flow, SS and FF together
+     - 0.66 (0.698 x 0.95), 1.57 (1.493 x 1.05)
+     - 1.66 (1.572 x 1.05), 1.66
+   * - sign-off at SS
+     - 0.90, 1.57
+     - 1.66, 1.66
+   * - sign-off at TT
+     - 0.90, 1.10
+     - 1.10, 1.10
+   * - sign-off at FF
+     - 0.66, 1.10
+     - 0.90, 1.10
+
+Every memory path is therefore an estimate until the memories have views of
+their own. In the flow the memories' 50 ps hold time is taken as 83 ps at
+FF, about 50 ps more than it scales to there, so the flow adds hold buffers
+that sign-off does not need, and can leave a memory input that it cannot
+repair without breaking setup at SS.
 
 Power grid
 ----------

@@ -28,7 +28,7 @@ package pcv_model_pkg;
 
   typedef logic [7:0] bytes_t[$];
 
-  // range A with a_end = 3 is closed by the byte count at EOP
+  // range A with a_end = 3 stays open until a declared end is known, or the byte count closes it at EOP
   localparam int OPEN_END = 1 << 30;
 
   localparam logic [7:0] PROTO_ICMP = 8'd1;
@@ -100,6 +100,31 @@ package pcv_model_pkg;
            (position >= span.b_start && position < span.b_stop);
   endfunction
 
+  // declared ends
+  function automatic int declared_end(desc_t desc, logic [31:0] offset, logic [15:0] length);
+    return layer_offset(offset, desc.a_layer) + int'(length) + (desc.len_kind == LEN_IPV6 ? 40 : 0);
+  endfunction
+
+  function automatic int enclosing_lane(logic [127:0] row, logic [31:0] offset, int lane);
+    desc_t desc;
+    desc_t outer;
+    desc = lane_desc(row, lane);
+    for (int k = lane - 1; k >= 0; k--) begin
+      outer = lane_desc(row, k);
+      if (outer.len_kind != LEN_NONE && layer_offset(offset, outer.a_layer) < layer_offset(offset, desc.a_layer))
+        return k;
+    end
+    return -1;
+  endfunction
+
+  function automatic int trim_lane(logic [127:0] row, logic [31:0] offset, int lane);
+    desc_t desc;
+    desc = lane_desc(row, lane);
+    if (desc.len_kind != LEN_NONE)
+      return lane;
+    return enclosing_lane(row, offset, lane);
+  endfunction
+
   // ones' complement arithmetic
   function automatic logic [15:0] fold(longint total);
     if (total == 0)
@@ -133,11 +158,11 @@ package pcv_model_pkg;
   endfunction
 
   // P and L of one lane, swapped for an odd A_start
-  function automatic longint pseudo_terms(desc_t desc, span_t span, int byte_count);
+  function automatic longint pseudo_terms(desc_t desc, span_t span, int open_stop);
     int stop;
     logic [15:0] proto;
     logic [15:0] length;
-    stop = (desc.a_end == A_END_PACKET) ? byte_count : span.a_stop;
+    stop = (desc.a_end == A_END_PACKET) ? open_stop : span.a_stop;
     proto = {8'h00, desc.ph_proto};
     length = desc.ph_len ? 16'(stop - span.a_start) : 16'h0000;
     if (span.a_start % 2 == 1) begin
@@ -147,16 +172,92 @@ package pcv_model_pkg;
     return longint'(proto) + longint'(length);
   endfunction
 
-  // T of one lane over a whole packet, positions counted from byte 0
-  function automatic logic [15:0] lane_total(desc_t desc, logic [31:0] offset, bytes_t packet);
+  // whole-packet view, for packets below 255 beats
+  function automatic int packet_end(desc_t desc, logic [31:0] offset, bytes_t packet);
+    span_t span;
+    span = lane_span(desc, offset);
+    if (desc.len_kind == LEN_NONE || span.length_field + 1 >= packet.size())
+      return -1;
+    return declared_end(desc, offset, {packet[span.length_field], packet[span.length_field+1]});
+  endfunction
+
+  function automatic int packet_stop(logic [127:0] row, int lane, logic [31:0] offset, bytes_t packet);
+    int trim;
+    int stop;
+    trim = trim_lane(row, offset, lane);
+    stop = trim < 0 ? -1 : packet_end(lane_desc(row, trim), offset, packet);
+    return stop < 0 ? packet.size() : stop;
+  endfunction
+
+  // a declared end cuts range A from the beat that holds the second byte of its length field
+  function automatic span_t beat_span(logic [127:0] row, int lane, logic [31:0] offset, bytes_t packet, int index);
+    desc_t desc;
+    span_t span;
+    span_t trim_span;
+    int trim;
+    int stop;
+    desc = lane_desc(row, lane);
+    span = lane_span(desc, offset);
+    trim = trim_lane(row, offset, lane);
+    if (desc.a_end != A_END_PACKET || trim < 0)
+      return span;
+    trim_span = lane_span(lane_desc(row, trim), offset);
+    stop = packet_end(lane_desc(row, trim), offset, packet);
+    if (stop >= 0 && (trim_span.length_field + 1) / 64 <= index)
+      span.a_stop = stop;
+    return span;
+  endfunction
+
+  function automatic logic [15:0] row_lane_total(logic [127:0] row, int lane, logic [31:0] offset, bytes_t packet);
+    desc_t desc;
     span_t span;
     longint total;
-    span = lane_span(desc, offset);
+    desc = lane_desc(row, lane);
     total = 0;
-    for (int position = 0; position < packet.size(); position++)
-      if (in_span(span, position))
-        total += term(position, packet[position]);
-    return fold(total + pseudo_terms(desc, span, packet.size()));
+    for (int index = 0; 64 * index < packet.size(); index++) begin
+      span = beat_span(row, lane, offset, packet, index);
+      for (int position = 64 * index; position < 64 * index + 64 && position < packet.size(); position++)
+        if (in_span(span, position))
+          total += term(position, packet[position]);
+    end
+    return fold(total + pseudo_terms(desc, lane_span(desc, offset), packet_stop(row, lane, offset, packet)));
+  endfunction
+
+  // T of one lane alone over a whole packet, positions counted from byte 0
+  function automatic logic [15:0] lane_total(desc_t desc, logic [31:0] offset, bytes_t packet);
+    logic [127:0] row;
+    row = '0;
+    row[DESC_USED-1:0] = desc;
+    return row_lane_total(row, 0, offset, packet);
+  endfunction
+
+  function automatic beat_t packet_verdict(logic [127:0] row, logic [31:0] offset, bytes_t packet);
+    beat_t out;
+    desc_t desc;
+    span_t span;
+    int ends[LANES];
+    int outer;
+    bit zero_field;
+    out = '0;
+    out.valid = 1'b1;
+    out.eop = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      ends[lane] = packet_end(lane_desc(row, lane), offset, packet);
+    for (int lane = 0; lane < LANES; lane++) begin
+      desc = lane_desc(row, lane);
+      span = lane_span(desc, offset);
+      zero_field = desc.zero_none && span.checksum_field + 1 < packet.size() &&
+                   packet[span.checksum_field] == 8'h00 && packet[span.checksum_field+1] == 8'h00;
+      out.csum_err[lane] = desc.a_end != A_END_NONE && row_lane_total(row, lane, offset, packet) != 16'hffff &&
+                           !zero_field;
+      outer = enclosing_lane(row, offset, lane);
+      out.len_err[lane] = desc.len_kind != LEN_NONE &&
+                          (ends[lane] < 0 || (packet.size() - 1) / 64 >= 255 || ends[lane] > packet.size() ||
+                           outer >= 0 && ends[outer] >= 0 && ends[lane] > ends[outer]);
+      if (desc.drop && (out.csum_err[lane] || out.len_err[lane]))
+        out.drop = 1'b1;
+    end
+    return out;
   endfunction
 
   class pcv_model;
@@ -195,6 +296,21 @@ package pcv_model_pkg;
       return open_chan[chan];
     endfunction
 
+    // declared end from the captured length field, -1 until both bytes are in
+    function int lane_end(input int chan, input int lane);
+      desc_t desc;
+      desc = lane_desc(chan_row[chan], lane);
+      if (desc.len_kind == LEN_NONE || !seen[chan][lane][0] || !seen[chan][lane][1])
+        return -1;
+      return declared_end(desc, chan_offset[chan], {field[chan][lane][0], field[chan][lane][1]});
+    endfunction
+
+    function int trim_end(input int chan, input int lane);
+      int trim;
+      trim = trim_lane(chan_row[chan], chan_offset[chan], lane);
+      return trim < 0 ? -1 : lane_end(chan, trim);
+    endfunction
+
     function beat_t step(input beat_t in);
       beat_t out;
       int chan;
@@ -202,6 +318,8 @@ package pcv_model_pkg;
       int index;
       int position;
       int byte_count;
+      int stop;
+      int outer;
       bit oversize;
       desc_t desc;
       span_t span;
@@ -237,14 +355,12 @@ package pcv_model_pkg;
       end
       index = beat_index[chan];
 
-      // masked words and field bytes
+      // field bytes of every lane before any sum, because a length field cuts the beat that holds it
       for (int lane = 0; lane < LANES; lane++) begin
         desc = lane_desc(chan_row[chan], lane);
         span = lane_span(desc, chan_offset[chan]);
         for (int k = 0; k < count; k++) begin
           position = 64 * index + k;
-          if (in_span(span, position))
-            total[chan][lane] += term(position, in.data[8*k +: 8]);
           if (span.length_field >= 0 && position >= span.length_field && position < span.length_field + 2) begin
             field[chan][lane][position-span.length_field] = in.data[8*k +: 8];
             seen[chan][lane][position-span.length_field] = 1'b1;
@@ -256,6 +372,20 @@ package pcv_model_pkg;
         end
       end
 
+      // masked words
+      for (int lane = 0; lane < LANES; lane++) begin
+        desc = lane_desc(chan_row[chan], lane);
+        span = lane_span(desc, chan_offset[chan]);
+        stop = trim_end(chan, lane);
+        if (desc.a_end == A_END_PACKET && stop >= 0)
+          span.a_stop = stop;
+        for (int k = 0; k < count; k++) begin
+          position = 64 * index + k;
+          if (in_span(span, position))
+            total[chan][lane] += term(position, in.data[8*k +: 8]);
+        end
+      end
+
       if (!in.eop)
         return out;
 
@@ -264,20 +394,20 @@ package pcv_model_pkg;
       oversize = (index == 255);
       for (int lane = 0; lane < LANES; lane++) begin
         logic [15:0] sum;
-        logic [15:0] length;
         bit zero_field;
-        bit len_present;
+        int own;
         desc = lane_desc(chan_row[chan], lane);
         span = lane_span(desc, chan_offset[chan]);
-        sum = fold(total[chan][lane] + pseudo_terms(desc, span, byte_count));
+        stop = trim_end(chan, lane);
+        sum = fold(total[chan][lane] + pseudo_terms(desc, span, stop >= 0 ? stop : byte_count));
         zero_field = desc.zero_none && seen[chan][lane][2] && seen[chan][lane][3] &&
                      field[chan][lane][2] == 8'h00 && field[chan][lane][3] == 8'h00;
         out.csum_err[lane] = desc.a_end != A_END_NONE && sum != 16'hffff && !zero_field;
-        length = {field[chan][lane][0], field[chan][lane][1]};
-        len_present = seen[chan][lane][0] && seen[chan][lane][1];
+        own = lane_end(chan, lane);
+        outer = enclosing_lane(chan_row[chan], chan_offset[chan], lane);
         out.len_err[lane] = desc.len_kind != LEN_NONE &&
-                            (!len_present || oversize ||
-                             span.a_start + int'(length) + (desc.len_kind == LEN_IPV6 ? 40 : 0) != byte_count);
+                            (own < 0 || oversize || own > byte_count ||
+                             outer >= 0 && lane_end(chan, outer) >= 0 && own > lane_end(chan, outer));
         if (desc.drop && (out.csum_err[lane] || out.len_err[lane]))
           out.drop = 1'b1;
       end
@@ -471,6 +601,8 @@ package pcv_model_pkg;
     int inner_length_delta = 0;
     int inner_l4_length_delta = 0;
     int pad = 0;
+    int inner_pad = 0;
+    bit random_pad = 0;
 
     function logic [7:0] state();
       if (tunnel)
@@ -494,6 +626,10 @@ package pcv_model_pkg;
       return bytes;
     endfunction
 
+    function bytes_t padding(int count);
+      return random_pad ? random_bytes(count) : zero_bytes(count);
+    endfunction
+
     function pcv_packet build();
       pcv_packet packet;
       bytes_t body;
@@ -515,7 +651,8 @@ package pcv_model_pkg;
           l3[10] ^= 8'h5a;
         if (bad_inner_option && inner_header > 20)
           l3[20] ^= 8'h21;
-        body = {8'h08, 8'h00, 8'h00, 8'h00, random_bytes(3), 8'h00, random_bytes(12), 8'h08, 8'h00, l3, l4};
+        body = {8'h08, 8'h00, 8'h00, 8'h00, random_bytes(3), 8'h00, random_bytes(12), 8'h08, 8'h00, l3, l4,
+                padding(inner_pad)};
       end
 
       // outer layers
@@ -530,7 +667,7 @@ package pcv_model_pkg;
         if (bad_outer_option && outer_header > 20)
           l3[20] ^= 8'h21;
       end
-      packet.data = {random_bytes(link), l3, l4, zero_bytes(pad)};
+      packet.data = {random_bytes(link), l3, l4, padding(pad)};
       offsets[0] = link;
       offsets[1] = link + l3.size();
       if (tunnel) begin
@@ -544,38 +681,68 @@ package pcv_model_pkg;
       return packet;
     endfunction
 
+    // a transport checksum as a receiver checks it, over the segment up to its declared end
+    function bit transport_fails(pcv_packet packet, int layer, logic [7:0] proto, int stop, int addresses,
+                                 int address_bytes, bit zero_none);
+      int start;
+      int last;
+      logic [15:0] sum;
+      start = int'(packet.offset[8*layer +: 8]);
+      if (zero_none && packet.data[start+6] == 8'h00 && packet.data[start+7] == 8'h00)
+        return 0;
+      last = stop < packet.data.size() ? stop : packet.data.size();
+      sum = ones_sum(packet.data, start, last - start);
+      if (proto != PROTO_ICMP) begin
+        sum = ones_add(sum, ones_sum(packet.data, addresses, address_bytes));
+        sum = ones_add(sum, {8'h00, proto});
+        sum = ones_add(sum, 16'(stop - start));
+      end
+      return sum != 16'hffff;
+    endfunction
+
     // lane 0 outer L3, 1 outer L4, 2 inner L3, 3 inner L4
     function void expect_flags(pcv_packet packet);
       bit csum[4];
       bit len[4];
       bit known[4];
-      bit padded;
-      padded = pad != 0;
+      int outer_l3;
+      int inner_l3;
+      int outer_stop;
+      int inner_stop;
+      int stop;
       foreach (known[i]) begin
         known[i] = 1;
         csum[i] = 0;
         len[i] = 0;
       end
+      outer_l3 = int'(packet.offset[7:0]);
+      inner_l3 = int'(packet.offset[23:16]);
+      outer_stop = packet.data.size() - pad;
+      inner_stop = outer_stop - inner_pad;
 
       csum[0] = !outer_ipv6 && (bad_outer_l3 || bad_outer_option && outer_header > 20);
       if (fixed_header && outer_header != 20)
         known[0] = 0;
-      len[0] = outer_length_delta != 0 || padded;
+      len[0] = outer_length_delta > pad;
 
-      if (zero_outer_l4)
-        known[1] = outer_proto == PROTO_UDP && !outer_ipv6;
-      else
-        csum[1] = bad_outer_l4 || padded && outer_proto != PROTO_ICMP;
-      len[1] = outer_proto == PROTO_UDP && (outer_l4_length_delta != 0 || padded);
+      // UDP ends at its own length, TCP and ICMP at the IP datagram's
+      stop = outer_stop + (outer_proto == PROTO_UDP ? outer_l4_length_delta : outer_length_delta);
+      csum[1] = transport_fails(packet, 1, outer_proto, stop, outer_l3 + (outer_ipv6 ? 8 : 12), outer_ipv6 ? 32 : 8,
+                                outer_proto == PROTO_UDP && !outer_ipv6);
+      if (stop < (outer_proto == PROTO_UDP ? int'(packet.offset[15:8]) + 6 : outer_l3 + 6))
+        known[1] = 0;
+      len[1] = outer_proto == PROTO_UDP &&
+               (outer_l4_length_delta > pad || outer_l4_length_delta > outer_length_delta);
 
       if (tunnel) begin
         csum[2] = bad_inner_l3 || bad_inner_option && inner_header > 20;
-        len[2] = inner_length_delta != 0 || padded;
-        if (zero_inner_l4)
-          known[3] = inner_proto == PROTO_UDP;
-        else
-          csum[3] = bad_inner_l4 || padded;
-        len[3] = inner_proto == PROTO_UDP && (inner_l4_length_delta != 0 || padded);
+        len[2] = inner_length_delta > inner_pad + pad || inner_length_delta > inner_pad + outer_l4_length_delta;
+        stop = inner_stop + (inner_proto == PROTO_UDP ? inner_l4_length_delta : inner_length_delta);
+        csum[3] = transport_fails(packet, 3, inner_proto, stop, inner_l3 + 12, 8, inner_proto == PROTO_UDP);
+        if (stop < (inner_proto == PROTO_UDP ? int'(packet.offset[31:24]) + 6 : inner_l3 + 6))
+          known[3] = 0;
+        len[3] = inner_proto == PROTO_UDP &&
+                 (inner_l4_length_delta > inner_pad + pad || inner_l4_length_delta > inner_length_delta);
       end
 
       for (int lane = 0; lane < LANES; lane++) begin
@@ -586,17 +753,22 @@ package pcv_model_pkg;
     endfunction
   endclass
 
-  // sets the length and checksum fields of one lane so that it passes, where they lie in the packet
-  function automatic void fix_lane(ref bytes_t packet, input desc_t desc, input logic [31:0] offset);
+  // sets the length and checksum fields of one lane so that it passes, where they lie in the packet,
+  // with its declared end that many bytes before the packet end
+  function automatic void fix_lane(ref bytes_t packet, input desc_t desc, input logic [31:0] offset,
+                                   input int padding = 0);
     span_t span;
     int length;
     logic [15:0] total;
     logic [15:0] value;
     span = lane_span(desc, offset);
     if (desc.len_kind != LEN_NONE && span.length_field + 1 < packet.size()) begin
-      length = packet.size() - span.a_start - (desc.len_kind == LEN_IPV6 ? 40 : 0);
-      if (length >= 0 && length < 65536)
+      length = packet.size() - padding - span.a_start - (desc.len_kind == LEN_IPV6 ? 40 : 0);
+      if (length >= 0 && length < 65536) begin
         put16(packet, span.length_field, 16'(length));
+        if (desc.a_end == A_END_PACKET)
+          span.a_stop = packet.size() - padding;
+      end
     end
     if (desc.a_end != A_END_NONE && span.checksum_field + 1 < packet.size()) begin
       if (!in_span(span, span.checksum_field) || !in_span(span, span.checksum_field + 1))

@@ -39,7 +39,7 @@ module pcv_partition
   output logic [PART_CHAINS-1:0] scan_out
 );
 
-  localparam int HISTORY = 4;
+  localparam int HISTORY = 3;
   localparam int RANGE_BITS = PH_PROTO_LSB;
   localparam int ACC_BITS = 36;
   localparam int SHARE = (32 + LANES - 1) / LANES;
@@ -194,85 +194,124 @@ module pcv_partition
   // r2
   logic [7:0] r2_index;
   logic       r2_orphan;
+  logic [6:0] r2_range_select;
 
   always_ff @(posedge bank_clk[2]) begin
     r2_offset <= range_offset;
     r2_index <= r1_index;
     r2_orphan <= r1_orphan;
+    r2_range_select <= r1_range_select;
   end
 
-  // s2: valid and zero bytes, byte count
+  // s2, s3: valid and zero bytes, byte count
   logic [6:0]            beat_bytes;
+  logic [6:0]            beat_bytes_s3;
   logic [BEAT_BYTES-1:0] byte_valid;
   logic [BEAT_BYTES-1:0] byte_zero;
 
   assign beat_bytes = beat[2].eop && beat[2].bytes != 7'd0 && beat[2].bytes <= 7'd64 ? beat[2].bytes : 7'd64;
+  assign beat_bytes_s3 = beat[3].eop && beat[3].bytes != 7'd0 && beat[3].bytes <= 7'd64 ? beat[3].bytes : 7'd64;
 
   for (genvar k = 0; k < BEAT_BYTES; k++) begin : g_byte
     assign byte_valid[k] = 7'(k) < beat_bytes;
     assign byte_zero[k] = beat[2].data[8*k +: 8] == 8'd0;
   end
 
+  // history of context writes, as it will be after this edge
+  logic [HISTORY-1:0]      history_valid;
+  logic [HISTORY-1:0][5:0] history_chan;
+  logic [HISTORY-1:0]      next_history_valid;
+  logic [HISTORY-1:0][5:0] next_history_chan;
+
+  assign next_history_valid = valid[6] ? {history_valid[HISTORY-2:0], 1'b1} : history_valid;
+  assign next_history_chan = valid[6] ? {history_chan[HISTORY-2:0], beat[6].chan} : history_chan;
+
+  // s2: enclosing lane of each lane, one-hot
+  logic [LANES-1:0][7:0]       lane_a_start;
+  logic [LANES-1:0][1:0]       lane_len_kind;
+  logic [LANES-1:0][LANES-1:0] enclosing;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_enclosing
+    logic [LANES-1:0] outer_lane;
+
+    always_comb begin
+      outer_lane = '0;
+      for (int outer = 0; outer < lane; outer++) begin
+        if (lane_len_kind[outer] != LEN_NONE && lane_a_start[outer] < lane_a_start[lane]) begin
+          outer_lane = (LANES)'(1) << outer;
+        end
+      end
+    end
+
+    assign enclosing[lane] = outer_lane;
+  end
+
   // r3, r4
-  logic        r3_orphan;
-  logic [14:0] r3_count;
-  logic        r3_oversize;
-  logic        r4_orphan;
-  logic [14:0] r4_count;
-  logic        r4_oversize;
+  logic                        r3_orphan;
+  logic [14:0]                 r3_count;
+  logic                        r3_oversize;
+  logic [7:0]                  r3_index;
+  logic [7:0]                  r3_next_index;
+  logic [LANES-1:0][LANES-1:0] r3_enclosing;
+  logic                        r4_orphan;
+  logic [14:0]                 r4_count;
+  logic                        r4_oversize;
+  logic [LANES-1:0][LANES-1:0] r4_enclosing;
 
   always_ff @(posedge bank_clk[3]) begin
     r3_offset <= r2_offset;
     r3_orphan <= r2_orphan;
     r3_count <= {{1'b0, r2_index} + {8'd0, beat_bytes[6]}, beat_bytes[5:0]};
     r3_oversize <= r2_index == 8'd255;
+    r3_index <= r2_index;
+    r3_next_index <= r2_index == 8'd255 ? r2_index : r2_index + 8'd1;
+    r3_enclosing <= enclosing;
   end
+
+  // s3: source of the accumulate state
+  // a beat right behind another of its channel takes the sum from r6 in s5, and for any other s4 picks it from
+  // r6 (bit 0), the history as it will be (bits 1 to 3) or the context word (bit 4), none on sop
+  logic               acc_near;
+  logic [HISTORY+1:0] acc_select;
+
+  always_comb begin
+    acc_select = (HISTORY + 2)'(1) << (HISTORY + 1);
+    for (int entry = HISTORY - 1; entry >= 0; entry--) begin
+      if (next_history_valid[entry] && next_history_chan[entry] == beat[3].chan) begin
+        acc_select = (HISTORY + 2)'(1) << (entry + 1);
+      end
+    end
+    if (valid[5] && beat[5].chan == beat[3].chan) begin
+      acc_select = (HISTORY + 2)'(1);
+    end
+    acc_near = valid[4] && beat[4].chan == beat[3].chan;
+    if (beat[3].sop) begin
+      acc_select = '0;
+      acc_near = 1'b0;
+    end
+  end
+
+  logic               r4_acc_near;
+  logic [HISTORY+1:0] r4_acc_select;
 
   always_ff @(posedge bank_clk[4]) begin
     r4_offset <= r3_offset;
     r4_orphan <= r3_orphan;
     r4_count <= r3_count;
     r4_oversize <= r3_oversize;
-  end
-
-  // s4: source of the accumulate state, decided a cycle ahead
-  // bit 0 is r6, bits 1 to 4 the history as it will be, bit 5 the context word, and none on sop
-  logic [HISTORY-1:0]      history_valid;
-  logic [HISTORY-1:0][5:0] history_chan;
-  logic [HISTORY-1:0]      next_history_valid;
-  logic [HISTORY-1:0][5:0] next_history_chan;
-  logic [HISTORY+1:0]      acc_select;
-
-  assign next_history_valid = valid[6] ? {history_valid[HISTORY-2:0], 1'b1} : history_valid;
-  assign next_history_chan = valid[6] ? {history_chan[HISTORY-2:0], beat[6].chan} : history_chan;
-
-  always_comb begin
-    acc_select = (HISTORY + 2)'(1) << (HISTORY + 1);
-    for (int entry = HISTORY - 1; entry >= 0; entry--) begin
-      if (next_history_valid[entry] && next_history_chan[entry] == beat[4].chan) begin
-        acc_select = (HISTORY + 2)'(1) << (entry + 1);
-      end
-    end
-    if (valid[5] && beat[5].chan == beat[4].chan) begin
-      acc_select = (HISTORY + 2)'(1);
-    end
-    if (beat[4].sop) begin
-      acc_select = '0;
-    end
+    r4_enclosing <= r3_enclosing;
+    r4_acc_near <= acc_near;
+    r4_acc_select <= acc_select;
   end
 
   // r5
-  logic               r5_orphan;
-  logic [14:0]        r5_count;
-  logic               r5_oversize;
-  logic [HISTORY+1:0] r5_acc_select;
+  logic r5_orphan;
+  logic r5_oversize;
 
   always_ff @(posedge bank_clk[5]) begin
     r5_offset <= r4_offset;
     r5_orphan <= r4_orphan;
-    r5_count <= r4_count;
     r5_oversize <= r4_oversize;
-    r5_acc_select <= acc_select;
   end
 
   // r6
@@ -305,6 +344,39 @@ module pcv_partition
   logic [LANES-1:0]                 lane_csum_err;
   logic [LANES-1:0]                 lane_len_err;
   logic [LANES-1:0]                 lane_drop;
+  logic [LANES-1:0][6:0]            lane_cut;
+  logic [LANES-1:0][6:0]            enclosing_cut;
+  logic [LANES-1:0][16:0]           lane_declared;
+  logic [LANES-1:0]                 lane_declared_known;
+  logic [LANES-1:0][16:0]           enclosing_declared;
+  logic [LANES-1:0]                 enclosing_known;
+
+  // s3, s4: cut and declared end of the enclosing lane
+  // a lane with no enclosing lane sees a cut of 64 and an unknown end, so nothing is trimmed
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_cross
+    logic [6:0]  cut;
+    logic [16:0] declared;
+    logic        known;
+
+    always_comb begin
+      cut = r3_enclosing[lane] == '0 ? 7'd64 : 7'd0;
+      declared = '0;
+      known = 1'b0;
+      for (int outer = 0; outer < LANES; outer++) begin
+        if (r3_enclosing[lane][outer]) begin
+          cut |= lane_cut[outer];
+        end
+        if (r4_enclosing[lane][outer]) begin
+          declared |= lane_declared[outer];
+          known |= lane_declared_known[outer];
+        end
+      end
+    end
+
+    assign enclosing_cut[lane] = cut;
+    assign enclosing_declared[lane] = declared;
+    assign enclosing_known[lane] = known;
+  end
 
   // each lane's context word holds its own share of the offsets in bits 53 and up
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -329,30 +401,43 @@ module pcv_partition
     pcv_lane #(
       .HISTORY (HISTORY)
     ) u_lane (
-      .clk_r2        (bank_clk[2]),
-      .clk_r3        (bank_clk[3]),
-      .clk_r4        (bank_clk[4]),
-      .clk_r5        (bank_clk[5]),
-      .clk_r6        (bank_clk[6]),
-      .clk_r7        (bank_clk[7]),
-      .range_select  (r1_range_select),
-      .sop_r1        (beat[1].sop),
-      .table_desc    (table_row[DESC_WIDTH*lane +: DESC_USED]),
-      .context_word  (read_word[52:0]),
-      .range_offset  (range_offset),
-      .index_r2      (r2_index),
-      .byte_valid_r2 (byte_valid),
-      .byte_zero_r2  (byte_zero),
-      .data_r2       (beat[2].data),
-      .data_r3       (beat[3].data),
-      .acc_select    (r5_acc_select),
-      .count_r5      (r5_count),
-      .oversize_r6   (r6_oversize),
-      .range_r6      (lane_range[lane]),
-      .acc_r6        (lane_acc[lane]),
-      .csum_err      (lane_csum_err[lane]),
-      .len_err       (lane_len_err[lane]),
-      .drop          (lane_drop[lane])
+      .clk_r2             (bank_clk[2]),
+      .clk_r3             (bank_clk[3]),
+      .clk_r4             (bank_clk[4]),
+      .clk_r5             (bank_clk[5]),
+      .clk_r6             (bank_clk[6]),
+      .clk_r7             (bank_clk[7]),
+      .range_select       (r1_range_select),
+      .sop_r1             (beat[1].sop),
+      .table_desc         (table_row[DESC_WIDTH*lane +: DESC_USED]),
+      .context_word       (read_word[52:0]),
+      .range_offset       (range_offset),
+      .index_r2           (r2_index),
+      .byte_valid_r2      (byte_valid),
+      .byte_zero_r2       (byte_zero),
+      .data_r2            (beat[2].data),
+      .range_select_r2    (r2_range_select),
+      .a_start_r2         (lane_a_start[lane]),
+      .len_kind_r2        (lane_len_kind[lane]),
+      .index_r3           (r3_index),
+      .next_index_r3      (r3_next_index),
+      .bytes_s3           (beat_bytes_s3),
+      .cut_s3             (lane_cut[lane]),
+      .enclosing_cut      (enclosing_cut[lane]),
+      .data_r4            (beat[4].data),
+      .count_r4           (r4_count),
+      .declared_r4        (lane_declared[lane]),
+      .declared_known_r4  (lane_declared_known[lane]),
+      .enclosing_declared (enclosing_declared[lane]),
+      .enclosing_known    (enclosing_known[lane]),
+      .acc_near_r4        (r4_acc_near),
+      .acc_select_r4      (r4_acc_select),
+      .oversize_r6        (r6_oversize),
+      .range_r6           (lane_range[lane]),
+      .acc_r6             (lane_acc[lane]),
+      .csum_err           (lane_csum_err[lane]),
+      .len_err            (lane_len_err[lane]),
+      .drop               (lane_drop[lane])
     );
   end
 

@@ -97,6 +97,11 @@ module pcv_partition_tb;
     bit intent;
     int resets_at_start;
     bytes_t tail;
+    logic [127:0] row;
+    bit stated;
+    logic [LANES-1:0] csum_stated;
+    logic [LANES-1:0] len_stated;
+    logic drop_stated;
 
     function new(pcv_packet packet, int chan);
       this.packet = packet;
@@ -105,6 +110,7 @@ module pcv_partition_tb;
       beats = (packet.data.size() + 63) / 64;
       eop_style = 0;
       odd_bytes = 0;
+      stated = 0;
       intent = is_standard_state(packet.state);
     endfunction
 
@@ -145,6 +151,9 @@ module pcv_partition_tb;
 
     // expected egress beats, by the edge at which they leave
     beat_t egress[longint];
+    beat_t stated_flags[longint];
+    int stated_streams = 0;
+    int stated_checks = 0;
     bit measured[longint];
     bit measuring = 1'b0;
     longint window_first = -1;
@@ -191,6 +200,7 @@ module pcv_partition_tb;
     int orphans = 0;
     int intents = 0;
     int oversize_packets = 0;
+    int cut_verdicts = 0;
 
     function void fail(string message);
       errors++;
@@ -293,8 +303,10 @@ module pcv_partition_tb;
         foreach (egress[key])
           if (key >= edge_count)
             lost.push_back(key);
-        foreach (lost[i])
+        foreach (lost[i]) begin
           egress.delete(lost[i]);
+          stated_flags.delete(lost[i]);
+        end
         return;
       end
       after_reset = reset_edge;
@@ -405,6 +417,7 @@ module pcv_partition_tb;
     function void check_edge();
       beat_t seen;
       beat_t expected;
+      beat_t stated;
 
       if (!checking)
         return;
@@ -438,6 +451,15 @@ module pcv_partition_tb;
         egress.delete(edge_count);
         if (out_valid !== 1'b1 || !same_egress(seen, expected))
           fail($sformatf("egress %s, expected %s", show(seen), show(expected)));
+        if (stated_flags.exists(edge_count)) begin
+          stated = stated_flags[edge_count];
+          stated_flags.delete(edge_count);
+          stated_checks++;
+          if (out_csum_err !== stated.csum_err || out_len_err !== stated.len_err || out_drop !== stated.drop)
+            fail($sformatf("chan %0d flags csum %b len %b drop %b, the test states csum %b len %b drop %b",
+                           out_chan, out_csum_err, out_len_err, out_drop, stated.csum_err, stated.len_err,
+                           stated.drop));
+        end
         if (stat_valid !== expected.eop)
           fail($sformatf("stat_valid %b with egress eop %b", stat_valid, expected.eop));
         else if (expected.eop && (stat_drop !== expected.drop || stat_len_err !== (|expected.len_err) ||
@@ -639,6 +661,34 @@ module pcv_partition_tb;
       end
     endfunction
 
+    // flags that a test states for a packet, checked against the model now and the egress later
+    function void judge_stated(packet_stream stream);
+      beat_t flags;
+      if (!stream.stated || stream.next != stream.beats - 1 || !beat_taken || resets != stream.resets_at_start)
+        return;
+      flags = '0;
+      flags.csum_err = stream.csum_stated;
+      flags.len_err = stream.len_stated;
+      flags.drop = stream.drop_stated;
+      if (taken.csum_err !== flags.csum_err || taken.len_err !== flags.len_err || taken.drop !== flags.drop)
+        fail($sformatf("model gives csum %b len %b drop %b, the test states csum %b len %b drop %b, state %h",
+                       taken.csum_err, taken.len_err, taken.drop, flags.csum_err, flags.len_err, flags.drop,
+                       stream.packet.state));
+      stated_flags[edge_count + LATENCY] = flags;
+    endfunction
+
+    // range A of some lane ends at a declared end before the last byte
+    function bit cut_by_declared_end(packet_stream stream);
+      desc_t desc;
+      for (int lane = 0; lane < LANES; lane++) begin
+        desc = lane_desc(stream.row, lane);
+        if (desc.a_end == A_END_PACKET &&
+            packet_stop(stream.row, lane, stream.packet.offset, stream.packet.data) < stream.packet.data.size())
+          return 1;
+      end
+      return 0;
+    endfunction
+
     task send(packet_stream stream);
       last_sent = stream;
       if (stream.next == 0)
@@ -646,6 +696,11 @@ module pcv_partition_tb;
       drive_beat(stream);
       tick();
       judge_intent(stream);
+      judge_stated(stream);
+      if (stream.next == 0 && beat_taken)
+        stream.row = model.read_row(stream.packet.state);
+      if (stream.next == stream.beats - 1 && beat_taken && cut_by_declared_end(stream))
+        cut_verdicts++;
       if (stream.next == stream.beats - 1 && stream.beats >= 256 && beat_taken)
         oversize_packets++;
       stream.next++;
@@ -681,6 +736,42 @@ module pcv_partition_tb;
         send(stream);
     endtask
 
+    // lane flags as 4-bit values, cut to LANES
+    function packet_stream stated_stream(pcv_packet packet, logic [3:0] csum, logic [3:0] len, logic drop,
+                                         int chan = -1);
+      packet_stream stream;
+      stream = new_stream(packet, chan);
+      stated_streams++;
+      stream.stated = 1'b1;
+      stream.csum_stated = LANES'(csum);
+      stream.len_stated = LANES'(len);
+      stream.drop_stated = drop;
+      return stream;
+    endfunction
+
+    task send_stated(pcv_packet packet, logic [3:0] csum, logic [3:0] len, logic drop, int chan = -1);
+      packet_stream stream;
+      stream = stated_stream(packet, csum, len, drop, chan);
+      while (!stream.done())
+        send(stream);
+    endtask
+
+    // every beat of a packet followed by a gap, idle or filled with other channels' traffic
+    task send_spaced(packet_stream stream, int gap, bit fill_with_traffic);
+      while (!stream.done()) begin
+        send(stream);
+        chan_busy[stream.chan] = 1'b1;
+        for (int g = 0; g < gap; g++)
+          if (fill_with_traffic) begin
+            if (backlog.size() == 0)
+              backlog.push_back(random_standard_packet(20, 200));
+            traffic_cycle();
+          end else begin
+            idle(1);
+          end
+      end
+    endtask
+
     // packets
     function pcv_recipe random_recipe(int fault_percent, int max_payload);
       pcv_recipe recipe;
@@ -700,6 +791,12 @@ module pcv_partition_tb;
         6, 7, 8: recipe.payload = $urandom_range(100, 600);
         default: recipe.payload = $urandom_range(600, max_payload);
       endcase
+      if ($urandom_range(4) == 0) begin
+        recipe.pad = $urandom_range(1, 40);
+        recipe.random_pad = $urandom_range(1);
+      end
+      if (recipe.tunnel && $urandom_range(4) == 0)
+        recipe.inner_pad = $urandom_range(1, 30);
       if ($urandom_range(99) < fault_percent)
         add_fault(recipe);
       return recipe;
@@ -729,7 +826,13 @@ module pcv_partition_tb;
         10: recipe.inner_length_delta = $urandom_range(1, 40);
         11: recipe.inner_l4_length_delta = $urandom_range(1, 40);
         12: recipe.pad = $urandom_range(1, 50);
-        default: recipe.outer_length_delta = -$urandom_range(1, 10);
+        default: begin
+          // The IPv6 payload length counts no header. A cut longer than a short UDP datagram would wrap it
+          // to nearly 65536, which fails lane 0 where the recipe expects lane 1 to fail.
+          recipe.outer_length_delta = -$urandom_range(1, 10);
+          if (recipe.outer_ipv6 && !recipe.tunnel && recipe.outer_proto == PROTO_UDP && recipe.payload < 2)
+            recipe.outer_length_delta = -$urandom_range(1, 8 + recipe.payload);
+        end
       endcase
     endfunction
 
@@ -783,14 +886,16 @@ module pcv_partition_tb;
     // random bytes under a given row, with some lanes made to pass
     function pcv_packet random_row_packet(logic [7:0] state, logic [127:0] row, int max_size);
       pcv_packet packet;
+      int padding;
       packet = new();
       packet.state = state;
       packet.offset = random_offsets();
       packet.data = random_bytes($urandom_range(1, max_size));
       packet.known = '0;
+      padding = $urandom_range(2) == 0 ? $urandom_range(1, 40) : 0;
       for (int lane = 0; lane < LANES; lane++)
         if ($urandom_range(3) != 0)
-          fix_lane(packet.data, lane_desc(row, lane), packet.offset);
+          fix_lane(packet.data, lane_desc(row, lane), packet.offset, padding);
       return packet;
     endfunction
 
@@ -811,8 +916,11 @@ module pcv_partition_tb;
       idle(LATENCY + 2);
       if (egress.size() != 0)
         fail($sformatf("%0d beats never left the egress", egress.size()));
+      if (stated_checks != stated_streams)
+        fail($sformatf("%0d of %0d stated verdicts checked at the egress", stated_checks, stated_streams));
       $display("summary: edges %0d verdicts %0d csum %0d len %0d drop %0d orphans %0d intents %0d",
                edge_count, verdicts, csum_flags, len_flags, drops, orphans, intents);
+      $display("summary: cut by a declared end %0d, stated flags checked %0d", cut_verdicts, stated_checks);
       $display("summary: resets %0d over beats %0d over flags %0d over sop %0d", resets, resets_over_beats,
                resets_over_flags, resets_over_sop);
       $display("summary: resets %0d writes %0d discarded %0d same-edge %0d matching drains %0d longest hold %0d",
@@ -1583,8 +1691,12 @@ module pcv_partition_tb;
         random_states.push_back(8'hc0 + 8'(i));
       end
       wait_writes();
+
+      // Every row gets its first packet before the random rewrites start. A rewrite could otherwise
+      // replace a coverage row that no packet has read, and its index is then rarely drawn again.
       foreach (random_states[i])
         backlog.push_back(random_row_packet(random_states[i], model.read_row(random_states[i]), 300));
+      run_traffic();
 
       max_open = $urandom_range(1, 40);
       idle_percent = $urandom_range(0, 3) * 10;
@@ -1632,34 +1744,533 @@ module pcv_partition_tb;
       end
       run_traffic();
       check_field_coverage();
+      require(cut_verdicts >= 20, "twenty verdicts with bytes after a declared end");
+    endtask
+
+    function pcv_recipe padded_recipe(logic [7:0] proto, int payload, int pad);
+      pcv_recipe recipe;
+      recipe = new();
+      recipe.outer_proto = proto;
+      recipe.payload = payload;
+      recipe.pad = pad;
+      return recipe;
+    endfunction
+
+    function pcv_recipe length_recipe(logic [7:0] proto, int outer_delta, int l4_delta, int pad);
+      pcv_recipe recipe;
+      recipe = padded_recipe(proto, $urandom_range(10, 60), pad);
+      recipe.outer_length_delta = outer_delta;
+      recipe.outer_l4_length_delta = l4_delta;
+      return recipe;
+    endfunction
+
+    function pcv_recipe tunnel_recipe(int payload, int inner_pad, int pad);
+      pcv_recipe recipe;
+      recipe = new();
+      recipe.tunnel = 1;
+      recipe.zero_outer_l4 = 1;
+      recipe.payload = payload;
+      recipe.inner_pad = inner_pad;
+      recipe.pad = pad;
+      return recipe;
+    endfunction
+
+    // a length field in one beat and the bytes that it cuts in the next
+    function packet_stream cut_in_next_beat(int shape, int chan);
+      pcv_recipe recipe;
+      case (shape)
+        0: recipe = padded_recipe(PROTO_UDP, $urandom_range(30, 40), $urandom_range(10, 20));
+        1: recipe = padded_recipe(PROTO_TCP, $urandom_range(20, 30), $urandom_range(10, 20));
+        2: begin
+          recipe = padded_recipe(PROTO_UDP, $urandom_range(50, 70), $urandom_range(5, 20));
+          recipe.link = 60;
+        end
+        3: recipe = tunnel_recipe($urandom_range(40, 60), $urandom_range(5, 20), $urandom_range(0, 10));
+        4: begin
+          recipe = padded_recipe(PROTO_UDP, $urandom_range(30, 40), 10);
+          recipe.outer_l4_length_delta = 4;
+          return stated_stream(recipe.build(), 4'b0010, 4'b0010, 1, chan);
+        end
+        default: recipe = padded_recipe(PROTO_UDP, $urandom_range(30, 100), 0);
+      endcase
+      recipe.random_pad = $urandom_range(1);
+      return stated_stream(recipe.build(), 4'b0000, 4'b0000, 0, chan);
+    endfunction
+
+    // the bytes that a lane sums, from start up to stop, with its P and L before the swap
+    typedef struct {
+      int start;
+      int stop;
+      logic [7:0] proto;
+      int length;
+    } summed_t;
+
+    function logic [15:0] summed_total(bytes_t data, summed_t lane);
+      logic [15:0] total;
+      total = ones_add({8'h00, lane.proto}, 16'(lane.length));
+      if (lane.start % 2 == 1)
+        total = swap16(total);
+      for (int position = lane.start; position < lane.stop && position < data.size(); position++)
+        total = ones_add(total, position % 2 == 0 ? {data[position], 8'h00} : {8'h00, data[position]});
+      return total;
+    endfunction
+
+    // Each lane is balanced by its first free even and odd byte. A byte of a lane balanced earlier is not
+    // free, so the lanes are given from the smallest range to the largest.
+    function void make_pass(ref bytes_t data, input summed_t lanes[$], input int fields[$]);
+      bit used[];
+      int high;
+      int low;
+      logic [15:0] value;
+      used = new[data.size()];
+      foreach (fields[i])
+        used[fields[i]] = 1'b1;
+      foreach (lanes[l]) begin
+        high = -1;
+        low = -1;
+        for (int position = lanes[l].start; position < lanes[l].stop && position < data.size(); position++)
+          if (!used[position]) begin
+            if (position % 2 == 0 && high < 0)
+              high = position;
+            if (position % 2 == 1 && low < 0)
+              low = position;
+          end
+        if (high < 0 || low < 0) begin
+          fail($sformatf("no free bytes to balance positions %0d to %0d", lanes[l].start, lanes[l].stop - 1));
+          continue;
+        end
+        data[high] = 8'h00;
+        data[low] = 8'h00;
+        value = ~summed_total(data, lanes[l]);
+        data[high] = value[15:8];
+        data[low] = value[7:0];
+        for (int position = lanes[l].start; position < lanes[l].stop && position < data.size(); position++)
+          used[position] = 1'b1;
+      end
+      foreach (lanes[l])
+        if (summed_total(data, lanes[l]) != 16'hffff)
+          fail($sformatf("positions %0d to %0d left unbalanced", lanes[l].start, lanes[l].stop - 1));
+    endfunction
+
+    function summed_t summed(int start, int stop, logic [7:0] proto, int length);
+      summed_t lane;
+      lane.start = start;
+      lane.stop = stop;
+      lane.proto = proto;
+      lane.length = length;
+      return lane;
+    endfunction
+
+    // random bytes with nonzero bytes from first on
+    function bytes_t padded_bytes(int count, int first);
+      bytes_t data;
+      data = random_bytes(count);
+      for (int position = first; position < count; position++)
+        data[position] = 8'($urandom_range(1, 255));
+      return data;
+    endfunction
+
+    task test_padding();
+      logic [7:0] protos[3] = '{PROTO_UDP, PROTO_TCP, PROTO_ICMP};
+      int links[5] = '{0, 2, 14, 59, 60};
+      desc_t none;
+      desc_t length_lane;
+      desc_t tcp_like;
+      pcv_recipe recipe;
+      pcv_packet packet;
+      summed_t lanes[$];
+      int size;
+      int frame;
+      int chan;
+      int lowest;
+      int highest;
+      int field;
+      int start;
+      int declared;
+      int inner_end;
+      int starts[4];
+      none = '0;
+      tcp_like = make_desc(1, A_END_PACKET, 0, B_NONE, 0, LEN_NONE, 0, 1, 1, PROTO_TCP);
+      load_standard_rows();
+
+      // one-beat frames padded to 60 bytes, by one byte and to the end of the beat
+      foreach (protos[p])
+        for (int payload = 0; payload <= 10; payload++)
+          for (int fill = 0; fill < 3; fill++) begin
+            recipe = padded_recipe(protos[p], payload, 0);
+            recipe.link = 14 + payload % 2;
+            size = recipe.header_bytes() + payload;
+            if (size >= 64)
+              continue;
+            recipe.pad = fill == 1 ? 1 : fill == 2 ? 64 - size : size < 60 ? 60 - size : 2;
+            recipe.random_pad = (payload + fill) % 2;
+            send_stated(recipe.build(), 4'b0000, 4'b0000, 0);
+          end
+      foreach (protos[p]) begin
+        recipe = padded_recipe(protos[p], 1, 0);
+        recipe.pad = 60 - recipe.header_bytes() - recipe.payload;
+        packet = recipe.build();
+        packet.data[packet.data.size() - 3] = 8'h01;
+        send_stated(packet, 4'b0000, 4'b0000, 0);
+      end
+
+      // ipv6 and the fixed-length ipv4 row
+      for (int kind = 0; kind < 3; kind++)
+        for (int i = 0; i < 4; i++) begin
+          recipe = padded_recipe(kind == 1 ? PROTO_TCP : PROTO_UDP, $urandom_range(0, 40), $urandom_range(1, 30));
+          recipe.outer_ipv6 = kind != 2;
+          recipe.fixed_header = kind == 2;
+          recipe.random_pad = i % 2;
+          send_stated(recipe.build(), 4'b0000, 4'b0000, 0);
+        end
+
+      // inner frames padded to 60 bytes, the inner length in beat 0 and the padding in beat 1
+      for (int link = 0; link <= 10; link += 2)
+        for (int payload = 0; payload <= 18; payload += 6) begin
+          recipe = tunnel_recipe(payload, 0, link % 6 == 0 ? $urandom_range(1, 20) : 0);
+          recipe.link = link;
+          recipe.inner_proto = (link + payload) % 4 == 0 ? PROTO_TCP : PROTO_UDP;
+          recipe.zero_outer_l4 = link % 4 == 0;
+          recipe.random_pad = payload % 12 == 0;
+          frame = 14 + recipe.inner_header + (recipe.inner_proto == PROTO_TCP ? 20 : 8) + payload;
+          recipe.inner_pad = frame < 60 ? 60 - frame : 4;
+          send_stated(recipe.build(), 4'b0000, 4'b0000, 0);
+        end
+      for (int i = 0; i < 8; i++) begin
+        recipe = tunnel_recipe($urandom_range(0, 120), $urandom_range(1, 40), i % 4 == 0 ? $urandom_range(1, 20) : 0);
+        recipe.inner_proto = i % 3 == 0 ? PROTO_TCP : PROTO_UDP;
+        recipe.zero_outer_l4 = i % 2 == 0;
+        recipe.random_pad = i % 2;
+        send_stated(recipe.build(), 4'b0000, 4'b0000, 0);
+      end
+
+      // one channel, beats back to back and at gaps, idle or filled with other traffic
+      for (int gap = 0; gap <= 6; gap++)
+        for (int fill_with_traffic = 0; fill_with_traffic < 2; fill_with_traffic++) begin
+          chan = free_chan();
+          chan_busy[chan] = 1'b1;
+          for (int shape = 0; shape < 6; shape++)
+            send_spaced(cut_in_next_beat(shape, chan), gap, fill_with_traffic);
+          chan_busy[chan] = 1'b0;
+        end
+      run_traffic();
+
+      // declared lengths against the byte count and the enclosing length
+      send_stated(length_recipe(PROTO_UDP, 6, 0, 0).build(), 4'b0000, 4'b0001, 1);
+      send_stated(length_recipe(PROTO_UDP, 6, 0, 3).build(), 4'b0000, 4'b0001, 1);
+      send_stated(length_recipe(PROTO_UDP, 3, 0, 3).build(), 4'b0000, 4'b0000, 0);
+      send_stated(length_recipe(PROTO_UDP, -4, 0, 0).build(), 4'b0000, 4'b0010, 1);
+      send_stated(length_recipe(PROTO_UDP, 0, 4, 10).build(), 4'b0010, 4'b0010, 1);
+      send_stated(length_recipe(PROTO_UDP, 4, 4, 10).build(), 4'b0010, 4'b0000, 1);
+      send_stated(length_recipe(PROTO_UDP, 0, 12, 10).build(), 4'b0010, 4'b0010, 1);
+      send_stated(length_recipe(PROTO_UDP, 5, 5, 0).build(), 4'b0010, 4'b0011, 1);
+      send_stated(length_recipe(PROTO_TCP, 3, 0, 3).build(), 4'b0010, 4'b0000, 1);
+      send_stated(length_recipe(PROTO_TCP, 6, 0, 0).build(), 4'b0010, 4'b0001, 1);
+      recipe = length_recipe(PROTO_UDP, 0, 4, 10);
+      recipe.fixed_header = 1;
+      send_stated(recipe.build(), 4'b0010, 4'b0010, 0);
+      recipe = length_recipe(PROTO_UDP, 3, 0, 0);
+      recipe.outer_ipv6 = 1;
+      send_stated(recipe.build(), 4'b0000, 4'b0001, 1);
+      recipe = length_recipe(PROTO_UDP, 3, 0, 3);
+      recipe.outer_ipv6 = 1;
+      send_stated(recipe.build(), 4'b0000, 4'b0000, 0);
+      recipe = length_recipe(PROTO_UDP, -2, 0, 0);
+      recipe.outer_ipv6 = 1;
+      send_stated(recipe.build(), 4'b0000, 4'b0010, 1);
+
+      // inner lengths against the outer UDP datagram
+      recipe = tunnel_recipe($urandom_range(10, 60), 0, 10);
+      recipe.inner_length_delta = 5;
+      send_stated(recipe.build(), 4'b0000, 4'b0100, 1);
+      recipe = tunnel_recipe($urandom_range(10, 60), 8, 0);
+      recipe.inner_length_delta = 8;
+      recipe.zero_outer_l4 = 0;
+      send_stated(recipe.build(), 4'b0000, 4'b0000, 0);
+      recipe = tunnel_recipe($urandom_range(10, 60), 8, 5);
+      recipe.inner_length_delta = 9;
+      send_stated(recipe.build(), 4'b0000, 4'b0100, 1);
+      recipe = tunnel_recipe($urandom_range(10, 60), 0, 10);
+      recipe.outer_l4_length_delta = 4;
+      send_stated(recipe.build(), 4'b0000, 4'b0010, 1);
+      recipe = tunnel_recipe($urandom_range(10, 60), 0, 10);
+      recipe.inner_length_delta = 30;
+      send_stated(recipe.build(), 4'b0000, 4'b0100, 1);
+
+      // the inner UDP lane exists only with four lanes, so three lanes see a clean padded frame
+      recipe = tunnel_recipe($urandom_range(10, 60), 10, 0);
+      recipe.inner_l4_length_delta = 4;
+      send_stated(recipe.build(), 4'b1000, 4'b1000, 0);
+
+      // IPv6 and TCP, the declared end in the beat that completes the payload length or in the next beat
+      foreach (links[l])
+        for (int next_beat = 0; next_beat < 2; next_beat++)
+          for (int copy = 0; copy < 4; copy++) begin
+            // a payload of highest + 1 bytes puts the declared end at the next beat boundary
+            highest = 64 * ((links[l] + 5) / 64 + 1) - links[l] - 61;
+            lowest = 0;
+            if (next_beat) begin
+              lowest = highest + 1 < 0 ? 0 : highest + 1;
+              highest += 64;
+            end
+            if (highest < lowest)
+              continue;
+            recipe = padded_recipe(PROTO_TCP, copy == 0 ? lowest : copy == 1 ? highest : $urandom_range(lowest, highest),
+                                   $urandom_range(1, 70));
+            recipe.outer_ipv6 = 1;
+            recipe.link = links[l];
+            packet = recipe.build();
+            size = packet.data.size();
+            for (int position = size - recipe.pad; position < size; position++)
+              packet.data[position] = 8'($urandom_range(1, 255));
+            send_stated(packet, 4'b0000, 4'b0000, 0);
+          end
+
+      // Declared ends up to the start of the beat that completes the length field. Lane 1 starts seven
+      // bytes past the end, so it sums no byte and passes only with L = D - A_start wrapped to 0xfff9.
+      for (int kind = LEN_IPV4; kind <= LEN_UDP; kind++) begin
+        length_lane = make_desc(0, A_END_PACKET, 0, B_NONE, 0, kind, 0, 1, 1, PROTO_UDP);
+        push_write(8'h90, make_row(length_lane, tcp_like, none, none));
+        wait_writes();
+        field = kind == LEN_IPV4 ? 2 : 4;
+        for (int boundary = 64; boundary < 256; boundary += 64)
+          for (int straddle = 0; straddle < 2; straddle++)
+            for (int length = 0; length <= field + straddle; length++) begin
+              start = boundary - field - straddle;
+              declared = start + length;
+              packet = new();
+              packet.state = 8'h90;
+              packet.offset = {16'($urandom), 8'(declared + 7), 8'(start)};
+              packet.data = padded_bytes(boundary + $urandom_range(2, 90), boundary);
+              put16(packet.data, start + field, 16'(length));
+              lanes = '{summed(start, boundary, PROTO_UDP, length)};
+              make_pass(packet.data, lanes, '{start + field, start + field + 1});
+              packet.known = '0;
+              send_stated(packet, 4'b0000, 4'b0000, 0);
+            end
+      end
+
+      // Declared ends at beat boundaries, which keep a whole beat and cut the next to nothing. Lane 2 has
+      // lane 0 as its trim lane, because lane 1 has no length field.
+      length_lane = make_desc(0, A_END_PACKET, 0, B_NONE, 0, LEN_UDP, 0, 1, 1, PROTO_UDP);
+      push_write(8'h91, make_row(length_lane, tcp_like, make_desc(2, A_END_PACKET, 0, B_NONE, 0, LEN_NONE, 0, 1, 1,
+                                                                 PROTO_TCP), none));
+      wait_writes();
+      for (int boundary = 64; boundary < 256; boundary += 64)
+        for (int beat = 0; 64 * beat < boundary; beat++)
+          for (int copy = 0; copy < 2; copy++) begin
+            starts[0] = 64 * beat + $urandom_range(0, 30);
+            starts[1] = starts[0] + $urandom_range(8, 14);
+            starts[2] = starts[1] + $urandom_range(2, 12);
+            starts[3] = $urandom_range(255);
+            packet = new();
+            packet.state = 8'h91;
+            foreach (starts[i])
+              packet.offset[8*i +: 8] = 8'(starts[i]);
+            packet.data = padded_bytes(boundary + (copy == 0 ? 1 : $urandom_range(2, 70)), boundary);
+            put16(packet.data, starts[0] + 4, 16'(boundary - starts[0]));
+            lanes = {};
+            for (int lane = 2; lane >= 0; lane--)
+              lanes.push_back(summed(starts[lane], boundary, lane == 0 ? PROTO_UDP : PROTO_TCP,
+                                     boundary - starts[lane]));
+            make_pass(packet.data, lanes, '{starts[0] + 4, starts[0] + 5});
+            packet.known = '0;
+            send_stated(packet, 4'b0000, 4'b0000, 0);
+          end
+
+      // Lane 0 encloses a lane only if it starts at a lower position. At an equal start lane 1 sums up to
+      // the byte count and lane 2 is not checked against lane 0's end.
+      push_write(8'h92, make_row(make_desc(0, A_END_NONE, 0, B_NONE, 0, LEN_IPV4, 0, 1, 0, 0), tcp_like,
+                                 make_desc(2, A_END_PACKET, 0, B_NONE, 0, LEN_UDP, 0, 1, 1, PROTO_UDP), none));
+      wait_writes();
+      for (int shift = 0; shift < 4; shift++)
+        for (int longer = 0; longer < 2; longer++)
+          for (int copy = 0; copy < 3; copy++) begin
+            starts[0] = $urandom_range(10, 40);
+            starts[1] = starts[0] + shift % 2;
+            starts[2] = starts[0] + shift / 2;
+            starts[3] = $urandom_range(255);
+            declared = starts[0] + $urandom_range(40, 100);
+            inner_end = longer ? declared + $urandom_range(2, 30) : declared - $urandom_range(2, 20);
+            packet = new();
+            packet.state = 8'h92;
+            foreach (starts[i])
+              packet.offset[8*i +: 8] = 8'(starts[i]);
+            size = (longer ? inner_end : declared) + $urandom_range(2, 40);
+            packet.data = padded_bytes(size, longer ? declared : inner_end);
+            put16(packet.data, starts[0] + 2, 16'(declared - starts[0]));
+            put16(packet.data, starts[2] + 4, 16'(inner_end - starts[2]));
+            lanes = {};
+            lanes.push_back(starts[1] == starts[0] ? summed(starts[1], size, PROTO_TCP, size - starts[1]) :
+                                                     summed(starts[1], declared, PROTO_TCP, declared - starts[1]));
+            lanes.push_back(summed(starts[2], inner_end, PROTO_UDP, inner_end - starts[2]));
+            if (lanes[0].stop - lanes[0].start > lanes[1].stop - lanes[1].start)
+              lanes = '{lanes[1], lanes[0]};
+            make_pass(packet.data, lanes, '{starts[0] + 2, starts[0] + 3, starts[2] + 4, starts[2] + 5});
+            packet.known = '0;
+            if (starts[2] > starts[0] && longer)
+              send_stated(packet, 4'b0000, 4'b0100, 1);
+            else
+              send_stated(packet, 4'b0000, 4'b0000, 0);
+          end
+      require(cut_verdicts >= 150, "150 verdicts with bytes after a declared end");
+    endtask
+
+    localparam logic [7:0] CONTROL_STATES[2] = '{8'h60, 8'h61};
+
+    function pcv_packet control_filler(logic [7:0] state);
+      pcv_recipe recipe;
+      pcv_packet packet;
+      recipe = padded_recipe(PROTO_UDP, $urandom_range(0, 10), 0);
+      recipe.bad_outer_l4 = $urandom_range(1);
+      packet = recipe.build();
+      packet.state = state;
+      return packet;
+    endfunction
+
+    // a two-beat packet in each row, both EOP beats ten cycles after their SOP beats
+    task control_pair(int control, int filler, int order, logic [127:0] rows[2]);
+      packet_stream streams[2];
+      pcv_recipe recipe;
+      pcv_packet packet;
+      logic [3:0] csum[2];
+      logic [3:0] len[2];
+      logic drop[2];
+      for (int row = 0; row < 2; row++) begin
+        recipe = padded_recipe(PROTO_UDP, $urandom_range(30, 80), 0);
+        csum[row] = 4'b0000;
+        len[row] = 4'b0000;
+        drop[row] = 1'b0;
+        case (control)
+          0: begin
+            recipe.bad_outer_l4 = 1;
+            csum[row] = 4'b0010;
+            drop[row] = row == 0;
+          end
+          1: begin
+            recipe.zero_outer_l4 = 1;
+            csum[row] = row == 0 ? 4'b0000 : 4'b0010;
+            drop[row] = row == 1;
+          end
+          2: begin
+            recipe.zero_outer_l4 = 1;
+            recipe.outer_l4_length_delta = 4;
+            len[row] = row == 0 ? 4'b0010 : 4'b0000;
+            drop[row] = row == 0;
+          end
+          default: begin
+            csum[row] = row == 0 ? 4'b0000 : 4'b0010;
+            drop[row] = row == 1;
+          end
+        endcase
+        packet = recipe.build();
+        packet.state = CONTROL_STATES[row];
+        streams[row] = stated_stream(packet, csum[row], len[row], drop[row]);
+      end
+
+      send(streams[order]);
+      send(streams[1-order]);
+      for (int cycle = 0; cycle < 8; cycle++)
+        case (filler)
+          0: idle(1);
+          1: send_packet(control_filler(CONTROL_STATES[(cycle + order) % 2]));
+          default: begin
+            // the rows are swapped while both packets are open
+            if (cycle == 0) begin
+              push_write(CONTROL_STATES[0], rows[1]);
+              push_write(CONTROL_STATES[1], rows[0]);
+            end
+            if (cycle < 6)
+              idle(1);
+            else
+              send_packet(control_filler(CONTROL_STATES[cycle % 2]));
+          end
+        endcase
+      send(streams[order]);
+      send(streams[1-order]);
+      if (streams[0].beats != 2 || streams[1].beats != 2)
+        fail("a control packet is not two beats long");
+    endtask
+
+    task test_eop_controls();
+      desc_t none;
+      desc_t first;
+      desc_t second;
+      logic [127:0] rows[2];
+      int checks_before;
+      none = '0;
+      checks_before = stated_checks;
+      load_standard_rows();
+      for (int control = 0; control < 4; control++) begin
+        first = udp_lane(1, 0, 0, 1, 1);
+        second = first;
+        case (control)
+          0: second.drop = 1'b0;
+          1: second.zero_none = 1'b0;
+          2: second.len_kind = LEN_NONE;
+          default: second.ph_len = 1'b0;
+        endcase
+        rows[0] = make_row(ipv4_lane(0), first, none, none);
+        rows[1] = make_row(ipv4_lane(0), second, none, none);
+        for (int filler = 0; filler < 3; filler++)
+          for (int order = 0; order < 2; order++) begin
+            push_write(CONTROL_STATES[0], rows[0]);
+            push_write(CONTROL_STATES[1], rows[1]);
+            wait_writes();
+            control_pair(control, filler, order, rows);
+          end
+      end
+      run_traffic();
+      wait_writes();
+      idle(LATENCY + 2);
+      require(stated_checks - checks_before == 48, "both packets of every pair at the egress");
     endtask
 
     task run();
+      string names[$];
+      int start;
+
       model = new();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));
       $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-      // reset
-      drive_idle();
-      core_rst_n = 1'b0;
-      idle(4);
-      core_rst_n = 1'b1;
+      // A run may name several tests, separated by commas, which follow each other after a reset.
+      names = {};
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
 
-      case (test_name)
-        "workload": test_workload();
-        "same_channel": test_same_channel();
-        "zero_udp": test_zero_udp();
-        "ip_options": test_ip_options();
-        "table_writes": test_table_writes();
-        "reset_traffic": test_reset_traffic();
-        "malformed": test_malformed();
-        "lane_corners": test_lane_corners();
-        "long_packets": test_long_packets();
-        "random": test_random();
-        default: fail({"unknown test ", test_name});
-      endcase
+      foreach (names[n]) begin
+        // reset, once the beats of the test before have left
+        drive_idle();
+        if (n > 0)
+          idle(LATENCY + 4);
+        core_rst_n = 1'b0;
+        idle(4);
+        core_rst_n = 1'b1;
+
+        case (names[n])
+          "workload": test_workload();
+          "same_channel": test_same_channel();
+          "zero_udp": test_zero_udp();
+          "ip_options": test_ip_options();
+          "table_writes": test_table_writes();
+          "reset_traffic": test_reset_traffic();
+          "malformed": test_malformed();
+          "lane_corners": test_lane_corners();
+          "long_packets": test_long_packets();
+          "random": test_random();
+          "padding": test_padding();
+          "eop_controls": test_eop_controls();
+          default: fail({"unknown test ", names[n]});
+        endcase
+      end
       finish_run();
     endtask
 
