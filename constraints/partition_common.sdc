@@ -11,11 +11,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memories have typical views only, so they take 10% in place of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# memories
+# The SRAMs have typical views only, so they take the ASAP7 cells' SS and FF ratios with 5% on top
+# (Design plan, Budgets). The flow times SS and FF under one SDC, so one set serves both corners.
+# OpenSTA multiplies a hold time by the early factor, so the checks take the slow factor on both sides.
+set memory_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early 0.66 -cell_delay $memory_cells
+set_timing_derate -late 1.57 -cell_delay $memory_cells
+set_timing_derate -early 1.66 -cell_check $memory_cells
+set_timing_derate -late 1.66 -cell_check $memory_cells
 
 source /opt/signoff/sdc.tcl
 set core_mean [at_mean_arrival core_clk]

@@ -8,11 +8,11 @@ gds = "build/pcv_partition/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/partition_func.sdc"]
+sdc = ["constraints/partition_func.sdc", "constraints/partition_corners.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/partition_shift.sdc"]
+sdc = ["constraints/partition_shift.sdc", "constraints/partition_corners.sdc"]
 
 [[timing.port]]
 name = "*"
