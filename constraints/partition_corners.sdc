@@ -7,7 +7,7 @@ set memory_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set memory_derates {
   SS {0.90 1.57 1.66 1.66}
   TT {0.90 1.10 1.10 1.10}
-  FF {0.66 1.10 0.90 1.10}
+  FF {0.66 1.10 1.10 1.10}
 }
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   if {![dict exists $memory_derates $::env(SIGNOFF_CORNER)]} {

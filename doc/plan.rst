@@ -352,13 +352,14 @@ at least on an instance with a typical view only.
      - 1.10, 1.10
    * - sign-off at FF
      - 0.66, 1.10
-     - 0.90, 1.10
+     - 1.10, 1.10
 
-Every memory path is therefore an estimate until the memories have views of
-their own. In the flow the memories' 50 ps hold time is taken as 83 ps at
-FF, about 50 ps more than it scales to there, so the flow adds hold buffers
-that sign-off does not need, and can leave a memory input that it cannot
-repair without breaking setup at SS.
+A setup or hold time is never scaled below its typical value plus 10%, so at
+FF the memories' 50 ps hold time is taken as 55 ps at sign-off, where the
+cells' ratio would give about 33 ps, and as 83 ps in the flow. The flow thus
+adds hold buffers that sign-off does not need, and can leave a memory input
+that it cannot repair without breaking setup at SS. Every memory path is an
+estimate until the memories have views of their own.
 
 Power grid
 ----------

@@ -48,3 +48,43 @@ own lines, the diagnosis and what followed.
      -
      -
      - 44,724 cells, 51.8%
+   * - :doc:`partition-route-1`
+     - b4c4c63, scripts of 24ec8e3 at the earlier grid pitch
+     - partition
+     - GDS, views and every sign-off check
+     - -52.3
+     - -323.9
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 52,624 cells, 57.7%
+   * - :doc:`partition-route-2`
+     - RTL of b4c4c63, scripts of 24ec8e3
+     - partition
+     - ECO stage and fill, own timing session
+     - +19.9
+     - 0
+     - +4.1
+     - 0
+     - 0 (router)
+     - 53,149 cells
+   * - :doc:`partition-place-3`
+     - 6e1beb1
+     - partition
+     - clock tree
+     - +26.6
+     - 0
+     - -32.5 (FF, table address, flow constraints)
+     -
+     -
+     - 51,990 cells, 51.7% at placement
+   * - :doc:`partition-grt-3`
+     - 6e1beb1
+     - partition
+     - global route, three attempts, none converged after repair
+     - -62.3 before repair
+     -
+     - -46.0 before repair
+     - 0 before repair
+     -
+     - 51,990 cells before repair

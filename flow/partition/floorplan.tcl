@@ -26,4 +26,5 @@ set pin_length 0.24
 
 # routing
 set signal_layers M2-M6
-set clock_layers M4-M6
+# The tree is built for M5's resistance, and clock wires on M4 doubled its skew at global route.
+set clock_layers M5-M6
