@@ -42,7 +42,26 @@ hang on different leaves, and the shift paths meet the spread of the clock
 arrivals (57.7 ps at SS after the tree) with next to no wire or logic. The
 tree stage had added 7,471 hold buffers, most likely for this reason,
 although how they divide between shift and functional paths was not
-counted. The next attempts are to count that, to order each chain by clock
-leaf once the tree is built, and to read the congestion map after the repair
-round before any setting changes. The global route stage keeps its
-incremental form, which served on the earlier RTL.
+counted. A fourth session stopped after the repair round, saved the database and
+routed it fresh with only five congestion iterations, to see where the
+router struggles. It ended in 27 seconds with 405 overflowed edges (at most
+7 horizontal and 8 vertical on one edge), on every layer from M2 to M6::
+
+    M2              351023        153046           43.60%             3 /  0 / 80
+    M6              269642         71583           26.55%             1 /  1 / 105
+    Total          1830291        648155           35.41%             7 /  8 / 405
+
+The map below is taken from that route. The overflow lies in the ingress
+strip along the west edge, between the pins and the table memory, over the
+whole height of the die. Its edges carry the ``in_data`` nets, the R0
+registers and the nets of the new hold buffers (``net11079`` and up). The
+strip was already the most crowded part of the partition, and the hold
+buffers of the scan inputs and of the input ports land there.
+
+.. image:: partition-grt-3.png
+
+The next attempts are to count which paths the hold buffers serve, to order
+each chain by clock leaf once the tree is built, and to give the ingress
+strip room (a wider gap to the table memory, or a partial placement
+blockage) before any router setting changes. The global route stage keeps
+its incremental form, which served on the earlier RTL.
