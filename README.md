@@ -16,7 +16,7 @@ Neither revision is signed off, and the RTL is not frozen.
 - **Cluster.** The top is synthesized with the eight partitions as black boxes. Its floorplan, bumps, grid, clock tree, routing and sign-off are open, as is revision B. Every check that does not pass yet stands in `signoff/pending`.
 - **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. The scan shift of the cluster's own chains, flat timing across the hierarchy, and the skew and insertion report of the cluster do not exist yet.
 
-Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and one more in the partition's lane code as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. The partition's global route of the current RTL overflows in the ingress strip after hold repair ([runs/partition-grt-3.rst](runs/partition-grt-3.rst)).
+Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. The partition's global route of the current RTL overflows in the ingress strip after hold repair ([runs/partition-grt-3.rst](runs/partition-grt-3.rst)).
 
 Memory timing at every corner is an estimate: the SRAMs have typical views only, and their arcs are scaled by the ratios measured on ASAP7's own cells ([doc/plan.rst](doc/plan.rst), Budgets). `write_timing_model` in the installed OpenROAD leaves out every derate, so the partition's hand-off views carry no OCV.
 
