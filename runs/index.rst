@@ -88,3 +88,13 @@ own lines, the diagnosis and what followed.
      - 0 before repair
      -
      - 51,990 cells before repair
+   * - :doc:`partition-grt-4`
+     - RTL of 6e1beb1, hold repair with delay cells
+     - partition
+     - global route after repair
+     - +40.1
+     - 0
+     - -31.2 (FF, table address, flow constraints)
+     - 0
+     -
+     - 47,296 cells after the tree

@@ -61,6 +61,14 @@ proc load_clocked_input {} {
   read_constraints
 }
 
+# The platform bars the HB delay cells with every other xp67 cell. Hold repair alone may use them, since
+# one gives the 30 ps that an ingress pin needs at FF, where it took three buffers.
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -218,7 +218,7 @@ report_worst_slack -min -digits 1
 
 # repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

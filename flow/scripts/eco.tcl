@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 # New and resized cells keep a site free on either side, because one that abuts an old cell can
 # leave a pin of that cell without an access point for the router (DRT-1231).
 set changed {}

@@ -36,7 +36,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports.congestion_repair.rpt
@@ -46,7 +46,7 @@ global_route -end_incremental -congestion_report_file $reports.congestion_repair
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports.congestion_hold.rpt
