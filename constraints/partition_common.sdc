@@ -14,11 +14,13 @@ set_timing_derate -late 1.05 -net_delay
 # memories
 # The SRAMs have typical views only, so they take the ASAP7 cells' SS and FF ratios with 5% on top
 # (Design plan, Budgets). The flow times SS and FF under one SDC, so one set serves both corners.
-# OpenSTA multiplies a hold time by the early factor, so the checks take the slow factor on both sides.
+# OpenSTA multiplies a hold time by the early factor. Hold binds at FF only, so the hold times take the
+# fast factor. With the slow one, repair put 160 ps delay cells on the table's address and broke setup
+# at SS, while the memories' hold at SS had 60 ps to spare.
 set memory_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -early 0.66 -cell_delay $memory_cells
 set_timing_derate -late 1.57 -cell_delay $memory_cells
-set_timing_derate -early 1.66 -cell_check $memory_cells
+set_timing_derate -early 1.10 -cell_check $memory_cells
 set_timing_derate -late 1.66 -cell_check $memory_cells
 
 source /opt/signoff/sdc.tcl

@@ -1,8 +1,7 @@
 # memories at the corner being signed off
 # Sign-off loads one corner at a time, so each corner takes its own factors for the memories' typical
 # views, from the ratios of ASAP7 cells to TT (Design plan, Budgets). The flow repairs SS and FF in one
-# session with the larger set of partition_common.sdc, which is the more pessimistic at both corners.
-# Every set keeps at least 10% on the memories.
+# session with the one set of partition_common.sdc. Every set keeps at least 10% on the memories.
 set memory_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set memory_derates {
   SS {0.90 1.57 1.66 1.66}

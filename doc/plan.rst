@@ -328,12 +328,17 @@ under 10 ps are left out, because the setup tables are uneven by a few ps.
 
 Sign-off loads one corner at a time, and ``constraints/partition_corners.sdc``
 gives each corner its own factors. The flow repairs SS and FF in one session,
-where OpenSTA applies a derate at every corner alike, so it takes one set that
-is at least as pessimistic as both: the largest slow ratio times 1.05 for
-late, the smallest fast ratio times 0.95 for early, and the slow setup ratio
-times 1.05 for the setup and hold times (OpenSTA multiplies a hold time by the
-early factor). Every set keeps the 10% that the specification's limits demand
-at least on an instance with a typical view only.
+where OpenSTA applies a derate at every corner alike, so it takes one set for
+both. Its delays are at least as pessimistic as either corner's: the largest
+slow ratio times 1.05 for late, the smallest fast ratio times 0.95 for early.
+Its setup time takes the slow setup ratio times 1.05. Its hold time takes the
+fast corner's factor (OpenSTA multiplies a hold time by the early factor),
+because hold binds only at FF. With the slow factor there, the flow took the
+50 ps hold time as 83 ps at FF, and repair put a 160 ps delay cell on the
+table's address that broke setup at SS, while the memories' hold at SS had
+60 ps to spare (:doc:`../runs/partition-route-3`). Every set keeps the 10%
+that the specification's limits demand at least on an instance with a typical
+view only.
 
 .. list-table:: Memory derates, early and late
    :header-rows: 1
@@ -343,7 +348,7 @@ at least on an instance with a typical view only.
      - Setup and hold time
    * - flow, SS and FF together
      - 0.66 (0.698 x 0.95), 1.57 (1.493 x 1.05)
-     - 1.66 (1.572 x 1.05), 1.66
+     - 1.10 (hold), 1.66 (1.572 x 1.05, setup)
    * - sign-off at SS
      - 0.90, 1.57
      - 1.66, 1.66
@@ -355,11 +360,9 @@ at least on an instance with a typical view only.
      - 1.10, 1.10
 
 A setup or hold time is never scaled below its typical value plus 10%, so at
-FF the memories' 50 ps hold time is taken as 55 ps at sign-off, where the
-cells' ratio would give about 33 ps, and as 83 ps in the flow. The flow thus
-adds hold buffers that sign-off does not need, and can leave a memory input
-that it cannot repair without breaking setup at SS. Every memory path is an
-estimate until the memories have views of their own.
+FF the memories' 50 ps hold time is taken as 55 ps, where the cells' ratio
+would give about 33 ps. Every memory path is an estimate until the memories
+have views of their own.
 
 Power grid
 ----------

@@ -98,3 +98,13 @@ own lines, the diagnosis and what followed.
      - 0
      -
      - 47,296 cells after the tree
+   * - :doc:`partition-route-3`
+     - RTL of 6e1beb1, scripts of 00ae19f
+     - partition
+     - GDS and views; sign-off of every layout and timing check
+     - -26.8 (sign-off)
+     - -133.1
+     - +1.4
+     - 0
+     - 0
+     - 48,849 cells

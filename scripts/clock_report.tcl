@@ -37,3 +37,15 @@ foreach pin [lsort -index 0 $memory_pins] {
   puts [format "clock latency at %s: late %.1f ps (%+.1f from the registers' mean), early %.1f ps (%+.1f)" \
     $name $arrival_late [expr {$arrival_late - $mean_late}] $arrival_early [expr {$arrival_early - $mean_early}]]
 }
+
+# port registers against the mean
+set port_late {}
+foreach inst [port_registers] {
+  lappend port_late [get_property [get_pins [string map {\\ {}} [$inst getName]]/CLK] arrival_max_rise]
+}
+if {[llength $port_late] == 0} {
+  utl::error FLW 903 "no port register found"
+}
+puts [format "clock latency at port registers: %+.1f to %+.1f ps from the registers' mean, %d registers" \
+  [expr {[tcl::mathfunc::min {*}$port_late] - $mean_late}] [expr {[tcl::mathfunc::max {*}$port_late] - $mean_late}] \
+  [llength $port_late]]

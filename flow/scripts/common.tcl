@@ -69,6 +69,39 @@ proc repair_hold {margin} {
   set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 }
 
+# registers at the ports, through buffers and inverters
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master] || [string match DFF* $master]} {
+            if {[[$iterm getMTerm] getName] in {D Q QN}} {
+              dict set found $inst 1
+            }
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach other [$inst getITerms] {
+              if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $found]
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

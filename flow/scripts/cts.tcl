@@ -159,41 +159,10 @@ foreach buffer $memory_buffers {
   puts [format "memory clock: %s from %s, late %.1f ps against the registers' mean of %.1f" [$buffer getName] \
     [[[$buffer findITerm A] getNet] getName] [sink_arrival $buffer] $register_mean]
 }
+
 # late port registers up the tree
 # The registers at the ports must stay within a few per cent of the period of the mean arrival, which
 # the port budgets count from. A leaf that clocks one of them late feeds from one level higher.
-proc port_registers {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
-      set next {}
-      foreach net $nets {
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[string match SDF* $master] || [string match DFF* $master]} {
-            if {[[$iterm getMTerm] getName] in {D Q QN}} {
-              dict set found $inst 1
-            }
-          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            foreach other [$inst getITerms] {
-              if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
-                lappend next [$other getNet]
-              }
-            }
-          }
-        }
-      }
-      set nets $next
-    }
-  }
-  return [dict keys $found]
-}
-
 set port_buffers {}
 foreach inst [port_registers] {
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
