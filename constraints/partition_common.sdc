@@ -37,10 +37,15 @@ set_output_delay {*}$core_mean -max [expr {0.50 * $core_period}] [get_ports out_
 set_output_delay {*}$core_mean -min 0 [get_ports out_*]
 
 # table writes, counter events, reset and scan, north edge
-# core_rst_n comes from a register of the cluster, so it is an ordinary synchronous input here.
-set north_inputs [get_ports {cfg_req cfg_addr* cfg_data* core_rst_n scan_in*}]
+set north_inputs [get_ports {cfg_req cfg_addr* cfg_data* scan_in*}]
 set_input_delay {*}$core_mean -max [expr {0.50 * $core_period}] $north_inputs
 set_input_delay {*}$core_mean -min 0 $north_inputs
+
+# core_rst_n comes from a register of the cluster in the channel beside the partition, so it is an
+# ordinary synchronous input with a quarter of the period. The table's write enable and address need
+# about 100 ps of hold delay on it at FF, which takes up to 300 ps at SS.
+set_input_delay {*}$core_mean -max [expr {0.25 * $core_period}] [get_ports core_rst_n]
+set_input_delay {*}$core_mean -min 0 [get_ports core_rst_n]
 
 set north_outputs [get_ports {cfg_ack cfg_held stat_* scan_out*}]
 set_output_delay {*}$core_mean -max [expr {0.50 * $core_period}] $north_outputs

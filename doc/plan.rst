@@ -287,12 +287,20 @@ on cells and nets.
    * - ``cfg_`` input, ``stat_`` and ``cfg_ack`` output
      - none (inside the cluster)
      - 50% each
+   * - ``core_rst_n`` input
+     - none (a register of the cluster)
+     - 25%, 245 ps
    * - AHB-Lite input and output
      - 50% of ``fabric_clk`` each
      - none
 
 The 5% of the period between the two levels (49 ps) is the cluster's port
-buffer and the 6 um from the cluster's edge to the partition pin. Flat
+buffer and the 6 um from the cluster's edge to the partition pin. The
+partition's reset comes from a distribution register in the channel beside
+it, which needs well under a quarter of the period. The rest of that input's
+budget is spent in the partition, where the table's write enable and address
+need about 100 ps of hold delay at FF on the reset, which delay cells stretch
+to up to 300 ps at SS. Flat
 timing across the hierarchy confirms every cluster port.
 
 Revision A closes with extra setup margin in the partition, so that revision

@@ -40,9 +40,10 @@ input_pct = [0, 50]
 name = "cfg_data*"
 input_pct = [0, 50]
 
+# from a register of the cluster beside the partition
 [[timing.port]]
 name = "core_rst_n"
-input_pct = [0, 50]
+input_pct = [0, 25]
 
 [[timing.port]]
 name = "cfg_ack"
