@@ -30,6 +30,14 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 # the synchronizer takes the release at any time, so hold is not checked
 set_false_path -hold -from [get_ports core_rst_n]
 
+# counter read
+# The select registers of the slave change one fabric cycle before count_req rises, and count_value is
+# loaded on the core edge after u_count_read.u_req_sync has passed the request through its two flops.
+# The select is then stable for at least two core periods at the load, so the mux is bounded by two.
+set count_select [get_cells {u_ahb_slave/count_part* u_ahb_slave/count_index*}]
+set count_holding [get_cells {u_count_read/count_value*}]
+set_max_delay -ignore_clock_latency -from $count_select -to $count_holding [expr {2 * $core_period}]
+
 source /opt/signoff/sdc.tcl
 set core_mean [at_mean_arrival core_clk]
 set fabric_mean [at_mean_arrival fabric_clk]
@@ -44,8 +52,10 @@ set_output_delay {*}$core_mean -min 0 [get_ports out_*]
 
 # core reset
 # The zero input delay only gives core_rst_n a clock, so that check_setup counts the synchronizer as
-# constrained. The set_max_delay above remains its bound.
-set_input_delay {*}$core_mean 0 [get_ports core_rst_n]
+# constrained. The set_max_delay above remains its bound. The delay takes no mean reference, because
+# -ignore_clock_latency would keep the reference pin's latency in the launch and the bound would no
+# longer count from the port.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 
 # AHB-Lite, north edge
 # fabric_rst_n is released synchronously to fabric_clk, so it is timed with the bus inputs.
@@ -70,6 +80,11 @@ set_input_delay {*}$core_mean -max [expr {0.50 * $core_period}] [get_ports $core
 set_input_delay {*}$core_mean -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_mean -max [expr {0.50 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_mean -min 0 [get_ports $core_scan_out]
+
+# the first chains pass straight through to and from the partitions' scan pins
+set partition_chains 160
+set partition_scan_in [lrange $core_scan_in 0 [expr {$partition_chains - 1}]]
+set partition_scan_out [lrange $core_scan_out 0 [expr {$partition_chains - 1}]]
 
 set_input_delay {*}$fabric_mean -max [expr {0.50 * $fabric_period}] [get_ports "scan_in\[$fabric_chain\]"]
 set_input_delay {*}$fabric_mean -min 0 [get_ports "scan_in\[$fabric_chain\]"]

@@ -11,7 +11,17 @@ create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 source [file join [file dirname [info script]] cluster_common.sdc]
 
 # scan enable and test mode
-# Both are timed here rather than held, so that the flow also repairs hold on the shift paths.
+# Both are left free here rather than held, so that the flow also repairs hold on the shift paths.
+# Sign-off holds each at 0 or 1 in every mode, so their own trees need no hold buffers, which would
+# only cost setup, and they take no input budget.
 set test_inputs [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_mean -max [expr {0.50 * $core_period}] $test_inputs
+set_input_delay {*}$core_mean -max 0 $test_inputs
 set_input_delay {*}$core_mean -min 0 $test_inputs
+# the trees of scan_en and scan_mode are constant in every sign-off mode
+set_false_path -hold -from $test_inputs
+
+# partition chains
+# Setup on the chains through the partitions is false, as in the functional constraints, and these
+# chains shift at 10 ns. Their hold stays, so that repair covers the real shift paths.
+set_false_path -setup -from [get_ports $partition_scan_in]
+set_false_path -setup -to [get_ports $partition_scan_out]

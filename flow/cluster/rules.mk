@@ -1,0 +1,92 @@
+# cluster back end
+CLUSTER_BUILD ?= $(CLUSTER)
+PARTITION_VIEWS ?= $(PARTITION)
+CLUSTER_THREADS ?= 4
+CLUSTER_LOG_DIR = $(CLUSTER_BUILD)/logs
+CLUSTER_VARS = $(dir $(CLUSTER_NETLIST))flow_vars.tcl
+CLUSTER_FLOW_SDC := constraints/cluster_flow.sdc
+CLUSTER_TIMING := $(CLUSTER_FLOW_SDC) constraints/cluster_common.sdc /opt/signoff/sdc.tcl
+CLUSTER_OPENROAD = openroad -no_init -exit -threads $(CLUSTER_THREADS)
+CLUSTER_COMMON := flow/scripts/common.tcl flow/cluster/common.tcl
+PARTITION_LEF = $(PARTITION_VIEWS)/pcv_partition.lef
+PARTITION_LIBS = $(PARTITION_VIEWS)/pcv_partition_SS.lib $(PARTITION_VIEWS)/pcv_partition_FF.lib
+PARTITION_GDS = $(PARTITION_VIEWS)/final.gds
+
+# Each stage's sum takes in the netlist and the partition views by content, as well as the sum before it.
+CLUSTER_FLOORPLAN_SUM := $(call stamp,$(CLUSTER_BUILD)/2_floorplan.odb,$(CLUSTER_COMMON) flow/cluster/floorplan.tcl flow/scripts/scan_swap.tcl $(CLUSTER_NETLIST) $(CLUSTER_VARS) $(PARTITION_LEF),$(OPENROAD_VERSION))
+CLUSTER_PDN_SUM := $(call stamp,$(CLUSTER_BUILD)/2_pdn.odb,$(CLUSTER_COMMON) flow/cluster/pdn.tcl,$(CLUSTER_FLOORPLAN_SUM))
+CLUSTER_PLACE_SUM := $(call stamp,$(CLUSTER_BUILD)/3_place.odb,$(CLUSTER_COMMON) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl $(CLUSTER_TIMING) $(PARTITION_LIBS),$(CLUSTER_PDN_SUM))
+CLUSTER_CTS_SUM := $(call stamp,$(CLUSTER_BUILD)/4_cts.odb,$(CLUSTER_COMMON) flow/cluster/cts.tcl,$(CLUSTER_PLACE_SUM))
+CLUSTER_GRT_SUM := $(call stamp,$(CLUSTER_BUILD)/5_1_grt.odb,$(CLUSTER_COMMON) flow/cluster/global_route.tcl,$(CLUSTER_CTS_SUM))
+CLUSTER_ROUTE_SUM := $(call stamp,$(CLUSTER_BUILD)/5_2_route.odb,$(CLUSTER_COMMON) flow/cluster/detail_route.tcl,$(CLUSTER_GRT_SUM))
+CLUSTER_FINAL_SUM := $(call stamp,$(CLUSTER_BUILD)/final.odb,$(CLUSTER_COMMON) flow/cluster/final.tcl,$(CLUSTER_ROUTE_SUM))
+CLUSTER_GDS_SUM := $(call stamp,$(CLUSTER_BUILD)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(PARTITION_GDS),$(CLUSTER_FINAL_SUM) $(shell klayout -v))
+
+.PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds
+
+cluster-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
+cluster-pdn: $(CLUSTER_BUILD)/2_pdn.odb
+cluster-place: $(CLUSTER_BUILD)/3_place.odb
+cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
+cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
+cluster-route: $(CLUSTER_BUILD)/5_2_route.odb
+cluster-final: $(CLUSTER_BUILD)/final.odb
+cluster-gds: $(CLUSTER_BUILD)/final.gds
+
+# $(call cluster_stage,INPUT,SCRIPT)
+define cluster_stage
+mkdir -p $(CLUSTER_LOG_DIR)
+start=$$SECONDS
+log=$(CLUSTER_LOG_DIR)/$(basename $(notdir $@)).log
+STAGE_INPUT=$(1) STAGE_OUTPUT=$@ FLOW_VARS=$(CLUSTER_VARS) CLUSTER_SDC=$(CLUSTER_FLOW_SDC) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+  $(CLUSTER_OPENROAD) $(2) > $$log 2>&1 || { tail -20 $$log; rm -f $@; exit 1; }
+$(call check_log,$$log) || { rm -f $@; exit 1; }
+echo "$(basename $(notdir $@)) $$((SECONDS - start)) s" >> $(CLUSTER_LOG_DIR)/runtime.log
+endef
+
+$(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/2_floorplan.odb.sha256 | $(CLUSTER_NETLIST) $(PARTITION_LEF)
+	$(call cluster_stage,$(CLUSTER_NETLIST),flow/cluster/floorplan.tcl)
+	grep "^floorplan:" $(CLUSTER_LOG_DIR)/2_floorplan.log
+
+$(CLUSTER_BUILD)/2_pdn.odb: $(CLUSTER_BUILD)/2_pdn.odb.sha256 | $(CLUSTER_BUILD)/2_floorplan.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/2_floorplan.odb,flow/cluster/pdn.tcl)
+	grep "^pdn:" $(CLUSTER_LOG_DIR)/2_pdn.log
+	! grep -vxFf signoff/pcv_cluster.toml $(CLUSTER_BUILD)/power_sources.toml \
+	  || { echo "signoff/pcv_cluster.toml lacks the bump sources above" >&2; rm -f $@; exit 1; }
+
+$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/3_place.odb.sha256 | $(CLUSTER_BUILD)/2_pdn.odb $(PARTITION_LIBS)
+	$(call cluster_stage,$(CLUSTER_BUILD)/2_pdn.odb,flow/cluster/place.tcl)
+	grep -E "^(SS|FF) setup|^placed:|^scan:" $(CLUSTER_LOG_DIR)/3_place.log
+
+$(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/4_cts.odb.sha256 | $(CLUSTER_BUILD)/3_place.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/3_place.odb,flow/cluster/cts.tcl)
+	grep -E "^((before|after) repair|(SS|FF) setup|clock latency|placed:)" $(CLUSTER_LOG_DIR)/4_cts.log
+
+# The congestion picture needs Qt, which runs without a display only offscreen.
+$(CLUSTER_BUILD)/5_1_grt.odb: $(CLUSTER_BUILD)/5_1_grt.odb.sha256 | $(CLUSTER_BUILD)/4_cts.odb
+	export QT_QPA_PLATFORM=offscreen
+	$(call cluster_stage,$(CLUSTER_BUILD)/4_cts.odb,flow/cluster/global_route.tcl)
+	grep -E "^((before|after) repair|(SS|FF) setup|clock latency|placed:|Total +[0-9])" $(CLUSTER_LOG_DIR)/5_1_grt.log
+
+$(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/5_2_route.odb.sha256 | $(CLUSTER_BUILD)/5_1_grt.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_1_grt.odb,flow/cluster/detail_route.tcl)
+	grep -E "^(router violations|antenna violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_2_route.log
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.odb.sha256 | $(CLUSTER_BUILD)/5_2_route.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_2_route.odb,flow/cluster/final.tcl)
+	grep -E "^((SS|FF) setup|clock latency|final:)" $(CLUSTER_LOG_DIR)/final.log
+
+# The partition's GDS is merged in for its cell. The .lyt finds its LEFs from the DEF's folder.
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.gds.sha256 | $(CLUSTER_BUILD)/final.odb $(PARTITION_GDS)
+	start=$$SECONDS
+	lefs=$$(tclsh <<< 'source $(CLUSTER_VARS); puts [concat $$env(TECH_LEF) $$env(SC_LEF) $$env(ADDITIONAL_LEFS)]')
+	cells=$$(tclsh <<< 'source $(CLUSTER_VARS); puts $$env(GDS_FILES)')
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(CLUSTER_BUILD)/klayout.lyt --lef-files $$lefs $(PARTITION_LEF) --reference-dir $(CLUSTER_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pcv_cluster -rd in_def=$(CLUSTER_BUILD)/final.def \
+	  -rd in_files="$$cells $(PARTITION_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(CLUSTER_BUILD)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(CLUSTER_LOG_DIR)/final_gds.log 2>&1 \
+	  || { tail -20 $(CLUSTER_LOG_DIR)/final_gds.log; rm -f $@; exit 1; }
+	! grep -iE 'error|warning' $(CLUSTER_LOG_DIR)/final_gds.log | grep -vE 'DEF UNITS does not match|Matches GDS_ALLOW_EMPTY' \
+	  || { rm -f $@; exit 1; }
+	echo "final_gds $$((SECONDS - start)) s" >> $(CLUSTER_LOG_DIR)/runtime.log
