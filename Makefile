@@ -56,7 +56,9 @@ VIEW_SUMS := $(foreach corner,$(VIEW_CORNERS),$(call stamp,$(PARTITION)/pcv_part
 ROUTE_PICTURE_SUM := $(call stamp,$(PARTITION)/route.png,flow/scripts/route_picture.py,$(FINAL_SUM) $(shell klayout -v))
 
 # A constraint that matches nothing is only a warning in OpenSTA, so the stage logs are searched for it.
-check_log = ! grep -E '\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)
+# The ECO stage routes again after a pin without access (DRT-1231), and a router that still fails
+# stops the stage, so that error alone is left out.
+check_log = ! grep -E '\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1) | grep -v 'ERROR DRT-1231'
 
 .PHONY: all synth floorplan pdn place picture cts grt route eco final gds views route-picture ci-flow check-floorplan test clean
 
@@ -220,6 +222,11 @@ $(CLUSTER_NETLIST): $(CLUSTER_NETLIST).sha256
 	echo "partition instances: $$partitions, reset registers: $$resets" | tee -a $(CLUSTER_LOGS)/1_synth.log
 	test "$$partitions" -eq $(PARTITIONS) -a "$$resets" -eq $$(($(PARTITIONS) + 1))
 	echo "1_synth $$((SECONDS - start)) s" >> $(CLUSTER_LOGS)/runtime.log
+
+# cluster back end, read only for its own goals
+ifneq ($(filter cluster-%,$(MAKECMDGOALS)),)
+include flow/cluster/rules.mk
+endif
 
 # what CI runs, in as many jobs as make is given
 .PHONY: lock bench-partition bench-cluster early-partition early-cluster

@@ -190,6 +190,13 @@ on the placed design. With 4,700 um2 of cells and 2,341 um2 of memories
 is 7,041 / 0.52 = 13,540 um2, that is about 142.5 by 95 um. The outline is
 fixed at RTL freeze from the measured cell area.
 
+The RTL was frozen at commit 6e1beb1, at three lanes. Its synthesized
+netlist holds 6,019 um2 of cells with the scan flip-flops, and three lanes
+need only three context memories (2,107 um2 of memories in all). With 3%
+allowed for port buffers, ties and taps, the core is 155.79 by 103.14 um and
+the die 157.95 by 105.30 um, 1.5 to 1. The placed partition measured 51.7%
+utilization (:doc:`../runs/partition-route-4`).
+
 * Ingress pins are on the west edge on M4 and M6 in word order, with R0
   against them. Egress pins are on the east edge in the same order, with R7.
   The 568 ingress pins need one track in four of M4 and M6 along 95 um.
@@ -210,14 +217,27 @@ Cluster
 ~~~~~~~
 
 The cluster stacks the eight partitions in one column, partition 0 at the
-south, with 10 um channels between them (the specification allows 12 um).
-The west and east edges of every partition lie 6 um inside the cluster's
-edges, in strips that hold the port buffers. A 20 um strip along the north
-edge holds the AHB-Lite slave, the crossings, the broadcast engine and the
-counters. The cluster is therefore about 142.5 + 2 x 6 = 155 um wide and
-8 x 95 + 7 x 10 + 20 = 850 um high, plus its core margin. The ``cfg_`` and
-``stat_`` buses run vertically on M7 over the partitions and are registered
-in each channel, so no wire spans more than one partition in a cycle.
+south, all at orientation R0, with their ingress pins to the west, their
+egress pins to the east and their ``cfg_``, ``stat_``, scan, clock and reset
+pins to the north. A partition's origin lies on the site grid and on the M4
+and M5 tracks, so the column's pitch is a multiple of 2.16 um, which leaves
+channels of 11.88 um beside a 104.76 um partition (the specification allows
+12 um). The partition's M6 pins are then 16 nm off the cluster's M6 tracks.
+The west and east edges of every partition lie 6 um inside the core edges,
+in strips that hold only the port buffers, each on the row at its port's
+height. Each ingress and egress port stands at the height and on the layer of
+the partition pin that it feeds, so every bit runs straight through its
+strip. A 40 um strip along the north edge holds the AHB-Lite slave, the
+crossings, the broadcast engine and the counters. At 20 um the counters and
+the counter read spilled into the channel below it, where global route
+overflowed (:doc:`../runs/cluster-grt-1`). ``core_clk`` is at the middle of
+the north edge. The ``cfg_`` and ``stat_`` buses run vertically on M7 over
+the partitions and are registered in each channel, so no wire spans more
+than one partition in a cycle.
+
+The global router counts the top routing layer as blocked over a block that
+obstructs the layer below it, so the cluster names M8 as its top layer with
+no capacity. M7 then stays open over the partitions and no signal reaches M8.
 
 Clocking
 --------
@@ -247,10 +267,15 @@ remove only its hold check.
 Inside the partition the clock tree drives the eight bank clock gates, the
 flag array and the memories' clock pins from the register tree, so the
 memories are clocked with the flip-flops that feed them. In the cluster the
-core clock enters on the north edge, runs on M7 to the middle channel and
-from there to every channel, so that the eight partition clock pins see
-equal insertion. The top's own registers are balanced to the partition's
-clock latency, read from its timing view. Port budgets count from the mean
+core clock enters on the north edge and runs as a trunk, with one repeater
+in each channel, down to the channel above partition 3. The top's register
+tree and the partition branches start there. The branches go to the
+channels above partitions 1 and 5, each of which drives four partitions at
+the same offsets, so that the two halves mirror each other and the eight
+partition clock pins see equal insertion. The top's own registers are
+balanced to the partition pins plus the partition's own latency, taken
+midway between the minimum and maximum clock paths of its timing view.
+``fabric_clk`` is distributed only in the north strip. Port budgets count from the mean
 clock arrival at the registers, so the cluster's insertion delay is not
 spent from them as long as that balance holds.
 
@@ -378,7 +403,21 @@ Power grid
 The partition routes signals on M1 to M6. Its grid has M1 rails, M5 and M6
 straps, straps over every memory that reach the memory's M4 supply pins, and
 its supply pins on M6. The cluster routes signals on M1 to M7, carries
-supply on M7 straps, M8 and M9, and is fed at M9 bumps. The static IR-drop
+supply on M7 straps, M8 and M9, and is fed at M9 bumps. Its grid has M1 and
+M2 rails in the channels and strips, M7 strap pairs of 0.544 um about 11 um
+apart over the whole core, and M8 and M9 pairs of 1.6 um every 8 um. The
+partitions' M6 supply pins are joined from M7. Vias from M6 to M7 keep a cut
+pitch of 78 nm and from M8 to M9 one of 114 nm, because the default arrays
+break the deck's spacing rules.
+
+The bumps are 16 um pads on M9, VDD and VSS alternating on a 25 um grid from
+the south-west corner of the die, 133 of each, so that each rail's nearest
+bumps are 50 um apart along a row and 35 um apart diagonally. The cluster
+draws about 0.5 W on 0.17 mm2, about 3 W/mm2. On ASAP7 a grid to M9 at
+1.6 W/mm2 with each rail's bumps 50 um apart dropped about 1.3%, so each rail
+has twice that density of bumps to stay inside the cluster's 2.5%. Sign-off
+takes every pad as a power source, fed at three points on each M9 strap of
+its own net beneath it. The static IR-drop
 limit of 3% is split as 0.5% inside the partition, fed over all its M6 pins,
 and 2.5% in the cluster, whose bumps are modelled as pad areas on M9. The
 memory power used for the drop is 3.0 mW for each table and 1.5 mW for each

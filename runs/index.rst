@@ -108,3 +108,23 @@ own lines, the diagnosis and what followed.
      - 0
      - 0
      - 48,849 cells
+   * - :doc:`partition-route-4`
+     - RTL of 6e1beb1 (frozen), scripts of e10f0b7
+     - partition
+     - detailed route and GDS without the ECO stage; sign-off of every layout and timing check
+     - +19.3 (sign-off)
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 48,839 cells, 51.7% at placement
+   * - :doc:`cluster-grt-1`
+     - cluster flow of this commit, partition views of b4c4c63
+     - cluster
+     - global route, repair stopped
+     - -392.3 before repair
+     - -78,097.4
+     - -283.7 (FF) before repair
+     - 0
+     -
+     - 24,714 cells after the tree
