@@ -33,7 +33,7 @@ Memory timing at every corner is an estimate: the SRAMs have typical views only,
 | partition outline | 1.5 to 1 | 157.95 x 105.30 um | partition-route-4 |
 | cluster top size | about 11,000 cells | 12,808 synthesized; 24,714 after the tree, 9,229 of them port buffers | cluster-grt-1 |
 | SLVT share | at most 28% per level | 16.3% of the partition's placed cells | partition-route-4 |
-| scan chains | at most 400 flip-flops | partition 20 chains of 388 to 389, all shifted by simulation on the placed netlist; cluster 10 chains of 216 to 282 plus the 160 partition chains, not simulated | partition-route-4, cluster-grt-1, CI |
+| scan chains | at most 400 flip-flops | partition 20 chains of 388 to 389, all shifted by simulation on the placed netlist (CI) and on the routed netlist of partition-route-4; cluster 10 chains of 216 to 282 plus the 160 partition chains, not simulated | partition-route-4, cluster-grt-1, CI |
 | channels | at most 12 um | 11.88 um | cluster-grt-1 |
 | static IR drop | 3% (0.5% partition, 2.5% cluster) | partition 0.355% VDD, 0.315% VSS (memory power an estimate); cluster not measured | partition-route-4 |
 | power | | partition 58.0 mW at SS on the workload run, 27.3 mW of it in the memories (estimate) | partition-route-4 |
