@@ -38,11 +38,10 @@ source constraints/partition_corners.sdc
 
 # results
 set failed 0
-set groups {
-  in_* {max min}
-  out_* {max min}
-  ahb_* {max min}
-}
+set groups [dict get {
+  func {in_* {max min} out_* {max min} ahb_* {max min}}
+  shift {scan_in* {max min} scan_out* {max min}}
+} $mode]
 puts "flat timing of pcv_cluster, $mode mode, $corner"
 foreach {delay} {max min} {
   set slack [sta::worst_slack_cmd $delay]
@@ -54,6 +53,8 @@ foreach {delay} {max min} {
 foreach {pattern delays} $groups {
   set ports [get_ports -quiet $pattern]
   if {[llength $ports] == 0} {
+    puts "FAIL $pattern: no port"
+    set failed 1
     continue
   }
   foreach delay $delays {
