@@ -47,8 +47,9 @@ PICTURE_SUM := $(call stamp,$(PARTITION)/place.png,flow/scripts/picture.py,$(PLA
 CTS_SUM := $(call stamp,$(PARTITION)/4_cts.odb,flow/scripts/common.tcl flow/scripts/cts.tcl flow/partition/cts.tcl flow/partition/repair.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(PLACE_SUM))
 GRT_SUM := $(call stamp,$(PARTITION)/5_1_grt.odb,flow/scripts/common.tcl flow/scripts/global_route.tcl flow/partition/route.tcl flow/partition/repair.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(CTS_SUM))
 ROUTE_SUM := $(call stamp,$(PARTITION)/5_2_route.odb,flow/scripts/common.tcl flow/scripts/detail_route.tcl flow/partition/route.tcl,$(GRT_SUM))
-ECO_SUM := $(call stamp,$(PARTITION)/5_3_eco.odb,flow/scripts/common.tcl flow/scripts/eco.tcl flow/partition/route.tcl $(TIMING_INPUTS),$(ROUTE_SUM))
-FINAL_SUM := $(call stamp,$(PARTITION)/final.odb,flow/scripts/common.tcl flow/scripts/final.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(ECO_SUM))
+ECO_SUM := $(call stamp,$(PARTITION)/5_3_eco.odb,flow/scripts/common.tcl flow/scripts/eco.tcl flow/partition/route.tcl flow/partition/eco.tcl $(TIMING_INPUTS),$(ROUTE_SUM))
+HOLD_SUM := $(call stamp,$(PARTITION)/5_4_hold.odb,flow/scripts/common.tcl flow/scripts/eco.tcl flow/partition/route.tcl flow/partition/eco_hold.tcl $(TIMING_INPUTS),$(ECO_SUM))
+FINAL_SUM := $(call stamp,$(PARTITION)/final.odb,flow/scripts/common.tcl flow/scripts/final.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(HOLD_SUM))
 GDS_SUM := $(call stamp,$(PARTITION)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py,$(FINAL_SUM) $(shell klayout -v))
 LEF_SUM := $(call stamp,$(PARTITION)/pcv_partition.lef,flow/scripts/common.tcl flow/scripts/abstract.tcl,$(FINAL_SUM))
 VIEW_CORNERS := SS TT FF
@@ -60,7 +61,7 @@ ROUTE_PICTURE_SUM := $(call stamp,$(PARTITION)/route.png,flow/scripts/route_pict
 # stops the stage, so that error alone is left out.
 check_log = ! grep -E '\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1) | grep -v 'ERROR DRT-1231'
 
-.PHONY: all synth floorplan pdn place picture cts grt route eco final gds views route-picture ci-flow check-floorplan test clean
+.PHONY: all synth floorplan pdn place picture cts grt route eco eco-hold final gds views route-picture ci-flow check-floorplan test clean
 
 all: place picture gds views route-picture
 
@@ -73,6 +74,7 @@ cts: $(PARTITION)/4_cts.odb
 grt: $(PARTITION)/5_1_grt.odb
 route: $(PARTITION)/5_2_route.odb
 eco: $(PARTITION)/5_3_eco.odb
+eco-hold: $(PARTITION)/5_4_hold.odb
 final: $(PARTITION)/final.odb
 gds: $(PARTITION)/final.gds
 views: $(PARTITION)/pcv_partition.lef $(foreach corner,$(VIEW_CORNERS),$(PARTITION)/pcv_partition_$(corner).lib)
@@ -132,11 +134,16 @@ $(PARTITION)/5_2_route.odb: $(PARTITION)/5_2_route.odb.sha256 | $(PARTITION)/5_1
 	grep -E "^(router violations|antenna violations|unrouted nets)" $(LOGS)/5_2_route.log
 
 $(PARTITION)/5_3_eco.odb: $(PARTITION)/5_3_eco.odb.sha256 | $(PARTITION)/5_2_route.odb
-	$(call openroad_stage,$(PARTITION)/5_2_route.odb,flow/scripts/eco.tcl,flow/partition/route.tcl)
+	$(call openroad_stage,$(PARTITION)/5_2_route.odb,flow/scripts/eco.tcl,flow/partition/eco.tcl)
 	grep -E "^((before|after) eco|worst slack|tns|eco:|router violations|unrouted nets)" $(LOGS)/5_3_eco.log
 
-$(PARTITION)/final.odb: $(PARTITION)/final.odb.sha256 | $(PARTITION)/5_3_eco.odb
-	$(call openroad_stage,$(PARTITION)/5_3_eco.odb,flow/scripts/final.tcl,)
+# a second round on the first round's extraction
+$(PARTITION)/5_4_hold.odb: $(PARTITION)/5_4_hold.odb.sha256 | $(PARTITION)/5_3_eco.odb
+	$(call openroad_stage,$(PARTITION)/5_3_eco.odb,flow/scripts/eco.tcl,flow/partition/eco_hold.tcl)
+	grep -E "^((before|after) eco|worst slack|tns|eco:|router violations|unrouted nets)" $(LOGS)/5_4_hold.log
+
+$(PARTITION)/final.odb: $(PARTITION)/final.odb.sha256 | $(PARTITION)/5_4_hold.odb
+	$(call openroad_stage,$(PARTITION)/5_4_hold.odb,flow/scripts/final.tcl,)
 	grep -E "^(worst slack|tns|clock latency|final:)" $(LOGS)/final.log
 
 # The .lyt finds its LEFs from the DEF's folder, and a DEF streamed from elsewhere loses its vias. The
@@ -224,7 +231,7 @@ $(CLUSTER_NETLIST): $(CLUSTER_NETLIST).sha256
 	echo "1_synth $$((SECONDS - start)) s" >> $(CLUSTER_LOGS)/runtime.log
 
 # cluster back end, read only for its own goals
-ifneq ($(filter cluster-%,$(MAKECMDGOALS)),)
+ifneq ($(filter cluster-% signoff signoff-cluster,$(MAKECMDGOALS)),)
 include flow/cluster/rules.mk
 endif
 
@@ -279,7 +286,61 @@ scan-shift: place
 	grep '^FAIL chain' $(OWNCHECK)/scan_shift_case.log
 	test "$$(grep -o '^FAIL chain [0-9]*' $(OWNCHECK)/scan_shift_case.log | xargs)" = "FAIL chain 7 FAIL chain 8"
 
+# sign-off of both levels, then flat timing across the hierarchy from their netlists and parasitics
+# Flat timing must also fail once on partition parasitics with every capacitance twenty times too large.
+FLAT := build/flat
+FLAT_RUNS := SS-func SS-shift FF-func FF-shift
+
+.PHONY: signoff signoff-partition signoff-cluster flat-timing
+
+signoff-partition: all
+	$(SIGNOFF) signoff/pcv_partition.toml
+
+signoff-cluster: cluster-gds
+	$(SIGNOFF) signoff/pcv_cluster.toml
+
+signoff: signoff-partition signoff-cluster
+	$(MAKE) --no-print-directory flat-timing scan-shift scan-shift-cluster reset-xcheck
+
+flat-timing:
+	mkdir -p $(FLAT)/damaged/parasitics
+	ln -sfn $(CURDIR)/build/signoff/pcv_partition/layout $(FLAT)/damaged/layout
+	awk -f tests/cases/spef_heavy.awk build/signoff/pcv_partition/parasitics/SS.spef > $(FLAT)/damaged/parasitics/SS.spef
+	for run in $(FLAT_RUNS) damaged; do
+	  partition=build/signoff/pcv_partition corner=$${run%-*} mode=$${run#*-}
+	  [ $$run = damaged ] && partition=$(FLAT)/damaged corner=SS mode=func
+	  FLAT_CLUSTER=build/signoff/pcv_cluster FLAT_PARTITION=$$partition FLAT_CORNER=$$corner FLAT_MODE=$$mode 	    FLOW_VARS=$(FLOW_VARS) openroad -no_init -exit -threads 2 scripts/flat_timing.tcl > $(FLAT)/$$run.log 2>&1 &
+	done
+	wait
+	grep -h -E '^(worst|ports|PASS|FAIL)' $(addprefix $(FLAT)/,$(addsuffix .log,$(FLAT_RUNS)))
+	if ! grep -q '^FAIL flat timing' $(FLAT)/damaged.log; then
+	  echo "flat_timing passed a partition with heavy parasitics" >&2
+	  exit 1
+	fi
+	test $$(grep -l '^PASS flat timing' $(addprefix $(FLAT)/,$(addsuffix .log,$(FLAT_RUNS))) | wc -l) -eq 4
+
+# every chain of the cluster, through the partitions' own netlists
+CLUSTER_SCAN_SOURCES := $(CLUSTER)/final.v $(CLUSTER)/final.odb $(CLUSTER)/5_2_route.odb $(CLUSTER)/5_1_grt.odb \
+  $(CLUSTER)/4_cts.odb $(CLUSTER)/3_place.odb
+CLUSTER_SCAN := python3 scripts/scan_shift.py --level cluster $(CLUSTER_SCAN_SOURCES) \
+  --partition $(SCAN_SOURCES) --partition-chains $(PARTITION)/scan_chains.txt
+
+.PHONY: scan-shift-cluster
+
+scan-shift-cluster:
+	mkdir -p $(OWNCHECK)
+	$(CLUSTER_SCAN) --chains $(CLUSTER)/scan_chains.txt --work $(OWNCHECK)/scan_shift_cluster
+	awk -f tests/cases/cluster_chains_moved.awk $(CLUSTER)/scan_chains.txt > $(OWNCHECK)/cluster_chains_moved.txt
+	touch -r $(CLUSTER)/scan_chains.txt $(OWNCHECK)/cluster_chains_moved.txt
+	if $(CLUSTER_SCAN) --chains $(OWNCHECK)/cluster_chains_moved.txt --work $(OWNCHECK)/scan_shift_cluster_case \
+	    > $(OWNCHECK)/scan_shift_cluster_case.log; then
+	  echo "scan_shift passed a cluster description with a flop in the wrong chain" >&2
+	  exit 1
+	fi
+	grep '^FAIL chain' $(OWNCHECK)/scan_shift_cluster_case.log
+	test "$$(grep -o '^FAIL chain [0-9]*' $(OWNCHECK)/scan_shift_cluster_case.log | xargs)" = "FAIL chain 160 FAIL chain 161"
+
 test: bench-partition bench-cluster ci-flow early-partition early-cluster check-floorplan reset-xcheck scan-shift
 
 clean:
-	rm -rf $(PARTITION) build/signoff/ci_partition build/signoff/ci_cluster build/signoff/pcv_partition.early $(CLUSTER)
+	rm -rf $(PARTITION) $(FLAT) build/signoff/ci_partition build/signoff/ci_cluster build/signoff/pcv_partition.early $(CLUSTER)

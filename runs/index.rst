@@ -128,3 +128,13 @@ own lines, the diagnosis and what followed.
      - 0
      -
      - 24,714 cells after the tree
+   * - :doc:`partition-eco-1`
+     - RTL of 6e1beb1 (frozen), scripts of this commit
+     - partition
+     - clock sinks moved and hold repaired on the routed database in two ECO rounds; GDS, views and SIGNOFF PASS
+     - +7.0 (sign-off)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 49,528 cells, 56.6% on the final layout
