@@ -19,6 +19,11 @@ set_input_delay {*}$core_mean -max 0 $test_inputs
 set_input_delay {*}$core_mean -min 0 $test_inputs
 # the trees of scan_en and scan_mode are constant in every sign-off mode
 set_false_path -hold -from $test_inputs
+# The tester changes both only while the clocks run at the shift period of cluster_shift.sdc, so their
+# setup to core_clk is bounded by the whole core periods that fit in one shift period. scan_en crosses
+# about 900 um from the north edge to partition 0 and cannot reach it in one core period.
+set shift_period 10000
+set_multicycle_path -setup [expr {int($shift_period / $core_period)}] -from $test_inputs -to [get_clocks core_clk]
 
 # partition chains
 # Setup on the chains through the partitions is false, as in the functional constraints, and these

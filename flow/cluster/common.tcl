@@ -139,3 +139,194 @@ proc report_clock_balance {} {
       [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
   }
 }
+
+# clock cells
+# A clock buffer under an M7 strap pair sits among the grid's M2 to M7 via stacks, and the global router
+# led its nets out on M2 and M6 for 40 to 100 um before they could turn onto M7. Every clock buffer is
+# therefore kept 1 um clear of the pairs.
+proc strap_spans {} {
+  if {[info exists ::strap_spans]} {
+    return $::strap_spans
+  }
+  set margin 1.0
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          lappend straps [list [expr {[microns [$box xMin]] - $margin}] [expr {[microns [$box xMax]] + $margin}]]
+        }
+      }
+    }
+  }
+  set ::strap_spans {}
+  foreach span [lsort -real -index 0 -unique $straps] {
+    lassign $span low high
+    if {[llength $::strap_spans] > 0 && $low <= [lindex $::strap_spans end 1]} {
+      lset ::strap_spans end 1 [expr {max($high, [lindex $::strap_spans end 1])}]
+    } else {
+      lappend ::strap_spans $span
+    }
+  }
+  return $::strap_spans
+}
+
+proc clear_of_straps {x width} {
+  foreach span [strap_spans] {
+    lassign $span low high
+    if {$x + $width > $low && $x < $high} {
+      return [expr {$x + $width / 2 < ($low + $high) / 2 ? $low - $width : $high}]
+    }
+  }
+  return $x
+}
+
+proc clock_cell {name master x y} {
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation [dbu [clear_of_straps $x [microns [$master getWidth]]]] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_wire {name driver sinks} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach sink $sinks {
+    if {[string match *dbInst $sink]} {
+      set sink [$sink findITerm A]
+    }
+    $sink connect $net
+  }
+  return $net
+}
+
+# a buffer between a cell's input and the net that drives it, at the cell
+proc insert_delay {cell name master} {
+  set input [[$cell findITerm A] getNet]
+  lassign [$cell getLocation] x y
+  set buffer [clock_cell $name $master [microns $x] [microns $y]]
+  [$cell findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$cell findITerm A] connect $net
+  return $buffer
+}
+
+# a buffer between a cell's output and its loads, so that only the short nets at the cell are routed again
+proc insert_delay_after {cell name master} {
+  set output [[$cell findITerm Y] getNet]
+  lassign [$cell getLocation] x y
+  set buffer [clock_cell $name $master [microns $x] [microns $y]]
+  [$cell findITerm Y] disconnect
+  [$buffer findITerm Y] connect $output
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$cell findITerm Y] connect $net
+  [$buffer findITerm A] connect $net
+  return $buffer
+}
+
+proc pin_arrival {iterm corner} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {1e12 * [dict get $times core_clk $corner]}]
+}
+
+# register clock pins behind a clock cell, through buffers, inverters and clock gates
+proc registers_below {inst} {
+  set found {}
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue cell]
+    set output [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
+        lappend found $sink
+      } else {
+        lappend queue [$sink getInst]
+      }
+    }
+  }
+  return $found
+}
+
+# clock levelling on the global routes
+# Every partition pin and every register group of the clock tree stage is brought to one target, the
+# latest of the group means and the pins plus the partition's own latency, at the slow corner. Delay buffers go behind the partition leaves and the group buffers, so that only the short
+# nets there are routed again. A buffer's step is measured on every round.
+proc level_point {point} {
+  lassign $point cell pins offset
+  set times [lmap iterm $pins {pin_arrival $iterm SS}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $offset}]
+}
+
+proc level_clock_tree {master rounds} {
+  set block [ord::get_db_block]
+  set names [lmap inst [$block getInsts] {$inst getName}]
+  set points {}
+  set inside [partition_latency SS]
+  set index 0
+  foreach inst [partitions] {
+    lappend points [list [$block findInst clktrunk_leaf_$index] [list [$inst findITerm core_clk]] $inside]
+    incr index
+  }
+  foreach name [lsort -dictionary $names] {
+    if {![regexp {^clkregs_(gate_\d+|plain_\d+|gate_\d+_\d+)$} $name -> group]} {
+      continue
+    }
+    if {[regexp {^gate_\d+$} $group] && [lsearch -glob $names clkregs_${group}_*] >= 0} {
+      continue
+    }
+    set inst [$block findInst $name]
+    lappend points [list $inst [registers_below $inst] 0]
+  }
+
+  set step 24.0
+  set added 0
+  set times [lmap point $points {level_point $point}]
+  puts [format "clock levelling: %d points, %.1f to %.1f ps at SS" [llength $points] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  # The target is fixed before the first round. Taken afresh each round, it followed any point that a
+  # round had raised past it, and the tree ended 70 ps later than its latest point had started.
+  set target [tcl::mathfunc::max {*}$times]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set counts [lmap time $times {expr {max(0, int(($target - $time) / $step + 0.5))}}]
+    if {[tcl::mathfunc::max {*}$counts] == 0} {
+      break
+    }
+    global_route -start_incremental
+    foreach point $points count $counts {
+      for {set index 0} {$index < $count} {incr index} {
+        insert_delay_after [lindex $point 0] clklevel_delay_$added $master
+        incr added
+      }
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+
+    set raised [lmap point $points {level_point $point}]
+    set steps {}
+    foreach before $times after $raised count $counts {
+      if {$count > 0} {
+        lappend steps [expr {($after - $before) / $count}]
+      }
+    }
+    set step [expr {max(5.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
+    set times $raised
+  }
+  puts [format "clock levelling: %d delay buffers of %.1f ps, %.1f to %.1f ps at SS" $added $step \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return $added
+}

@@ -18,29 +18,11 @@ foreach inst [partitions] {
   lappend partition_pins $iterm
 }
 
-proc clock_cell {name master x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc clock_wire {name driver sinks} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  [$driver findITerm Y] connect $net
-  foreach sink $sinks {
-    if {[string match *dbInst $sink]} {
-      set sink [$sink findITerm A]
-    }
-    $sink connect $net
-  }
-  return $net
-}
-
-# Buffers stand in the middle of the channel above each partition, and in the north strip at the same
-# height above partition 7.
+# Buffers stand in the middle of the channels and in the north strip, at the height of a channel above
+# partition 7. Their column lies 12 um inside the partitions' east edge, so that each hop between
+# channels runs in the east strip. The global router takes vertical clock nets there on M5 rather than on
+# M7 over the partitions, and a column further west cost detours of 40 to 100 um on M6. The last buffer
+# of each partition branch stands above its pin.
 set tops {}
 foreach iterm $partition_pins {
   lappend tops [microns [[[$iterm getInst] getBBox] yMax]]
@@ -48,14 +30,15 @@ foreach iterm $partition_pins {
 set channel [expr {[microns [[[[lindex $partition_pins 1] getInst] getBBox] yMin]] - [lindex $tops 0]}]
 set channel_y [lmap top $tops {expr {$top + $channel / 2}}]
 set box [[lindex $partition_pins 0] getBBox]
-set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set x [expr {[microns [[[[lindex $partition_pins 0] getInst] getBBox] xMax]] - 12}]
 proc at {channel {offset 0}} {
   return [list [expr {$::x + $offset}] [lindex $::channel_y $channel]]
 }
 
 # trunk
-# core_clk runs from the north strip down the middle to the middle channel, above partition 3. The
-# register tree and the partition branches start there, so the trunk is common to both.
+# core_clk runs from the north strip down to the middle channel, above partition 3. The register tree
+# and the partition branches start there, so the trunk is common to both.
 set clock_buffer BUFx12_ASAP7_75t_L
 set root [clock_cell clktrunk_root $clock_buffer {*}[at 7 4]]
 set previous $root
@@ -67,35 +50,191 @@ foreach channel {6 5 4} {
 set middle [clock_cell clktrunk_middle $clock_buffer {*}[at 3 4]]
 clock_wire clknet_trunk_middle $previous [list $middle]
 
-# register tree root in the middle channel, with every register and clock gate of core_clk
+# register groups
+# Every clock gate of core_clk gets a buffer of its own beside it, and the plain registers of each
+# channel and of the north strip share one. The groups are levelled against each other after the tree
+# is built, and their own trees stay within one channel, so that no long net ends on a register or a
+# clock gate. The global router keeps the clock layers only for nets that drive buffers, and took the
+# tree's long leaf nets on M2 and M3 at 60 to 120 ps more than the estimate.
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
     lappend sinks $iterm
   }
 }
-set register_root [clock_cell clkregs_root $clock_buffer {*}[at 3 8]]
 foreach iterm $sinks {
   $iterm disconnect
 }
 [$root findITerm A] connect $clock_net
-set register_net [clock_wire clknet_registers $register_root $sinks]
 
-# register trees
-# The long branches between channels run on M7 over the partitions, so the trees are estimated with M7.
-# Behind a clock gate a net gets a tree only if it is listed.
-set tree_nets [list [$register_net getName] [[[$block findBTerm fabric_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+proc nearest_channel {y} {
+  set best 0
+  for {set index 1} {$index < [llength $::channel_y]} {incr index} {
+    if {abs([lindex $::channel_y $index] - $y) < abs([lindex $::channel_y $best] - $y)} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+proc centroid {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok sink_x sink_y
+    lappend xs [microns $sink_x]
+    lappend ys [microns $sink_y]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# gate registers gathered
+# A clock gate whose registers the placer spread over two channels drove a buffer in each, and that
+# branch came 170 to 250 ps after every other group, which the levelling then passed on to the whole tree.
+# Registers outside the channel that holds at least three quarters of a gate's registers are therefore
+# moved beside the others and legalised there.
+set gathered 0
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set by_region {}
+  foreach leaf [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$leaf isInputSignal]} {
+      lassign [$leaf getAvgXY] ok leaf_x leaf_y
+      dict lappend by_region [nearest_channel [microns $leaf_y]] $leaf
+    }
+  }
+  if {[dict size $by_region] < 2} {
+    continue
+  }
+  set sizes [lsort -integer -decreasing -stride 2 -index 1 [dict map {region leaves} $by_region {llength $leaves}]]
+  lassign $sizes main main_size
+  set total [tcl::mathop::+ {*}[dict values $sizes]]
+  if {4 * $main_size < 3 * $total} {
+    continue
+  }
+  lassign [centroid [dict get $by_region $main]] main_x main_y
+  dict for {region leaves} $by_region {
+    if {$region == $main} {
+      continue
+    }
+    foreach leaf $leaves {
+      set register [$leaf getInst]
+      $register setLocation [dbu $main_x] [dbu $main_y]
+      incr gathered
+    }
   }
 }
-set_wire_rc -clock -layer M7
+if {$gathered > 0} {
+  detailed_placement
+}
+puts "register groups: $gathered gate registers gathered into their gate's channel"
+
+# A clock gate whose registers still lie in more than one channel gets a buffer for each channel behind
+# it, and those are levelled instead of the gate.
+set group_sinks {}
+set group_registers {}
+set group_buffers {}
+set tree_nets {}
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] ok sink_x sink_y
+  set region [nearest_channel [microns $sink_y]]
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend group_sinks plain_$region $iterm
+    dict set group_region plain_$region $region
+    dict lappend group_registers plain_$region $iterm
+    continue
+  }
+  set group gate_[llength [dict keys $group_sinks]]
+  dict lappend group_sinks $group $iterm
+  dict set group_region $group $region
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set by_region {}
+  foreach leaf [$gated_net getITerms] {
+    if {[$leaf isInputSignal]} {
+      lassign [$leaf getAvgXY] ok leaf_x leaf_y
+      dict lappend by_region [nearest_channel [microns $leaf_y]] $leaf
+    }
+  }
+  if {[dict size $by_region] == 1} {
+    dict set group_registers $group [lindex [dict values $by_region] 0]
+    lappend tree_nets [$gated_net getName]
+    continue
+  }
+  set branch_buffers {}
+  dict for {leaf_region leaves} $by_region {
+    foreach leaf $leaves {
+      $leaf disconnect
+    }
+    set branch ${group}_$leaf_region
+    set buffer [clock_cell clkregs_$branch $clock_buffer {*}[centroid $leaves]]
+    lappend tree_nets [[clock_wire clknet_registers_$branch $buffer $leaves] getName]
+    lappend branch_buffers $buffer
+    dict set group_registers $branch $leaves
+    dict set group_buffers $branch $buffer
+  }
+  foreach buffer $branch_buffers {
+    [$buffer findITerm A] connect $gated_net
+  }
+}
+
+set register_root [clock_cell clkregs_root $clock_buffer {*}[at 3 8]]
+dict for {group members} $group_sinks {
+  set buffer [clock_cell clkregs_$group $clock_buffer {*}[centroid $members]]
+  dict set group_buffers $group $buffer
+  set net [clock_wire clknet_registers_$group $buffer $members]
+  if {[string match plain_* $group]} {
+    lappend tree_nets [$net getName]
+  }
+}
+
+set region_buffers {}
+foreach region [lsort -integer -unique [dict values $group_region]] {
+  set loads {}
+  dict for {group group_region_index} $group_region {
+    if {$group_region_index == $region} {
+      lappend loads [dict get $group_buffers $group]
+    }
+  }
+  set buffer [clock_cell clkregs_region_$region $clock_buffer {*}[at $region 10]]
+  dict set region_buffers $region $buffer
+  clock_wire clknet_registers_region_$region $buffer $loads
+}
+
+# The register branches mirror the partition branches. Channels 0 to 3 hang from a driver in channel 1,
+# and channel 4 up to the north strip from one in channel 5.
+set register_branches {}
+foreach {group branch members} {1 2 {0 1 2 3} 5 4 {4 5 6 7}} {
+  set repeater [clock_cell clkregs_branch_$group $clock_buffer {*}[at $branch 8]]
+  set driver [clock_cell clkregs_group_$group $clock_buffer {*}[at $group 8]]
+  lappend register_branches $repeater
+  clock_wire clknet_registers_branch_$group $repeater [list $driver]
+  set loads {}
+  foreach region $members {
+    if {[dict exists $region_buffers $region]} {
+      lappend loads [dict get $region_buffers $region]
+    }
+  }
+  clock_wire clknet_registers_group_$group $driver $loads
+}
+clock_wire clknet_registers $register_root $register_branches
+
+# register trees
+# Trees are estimated with M5, which the hops between channels take in the east strip. Nets across
+# the channels take M6, which is a little faster, and leaf nets M2 to M4, where the diameter limit keeps
+# them short. Behind a clock gate a net gets a tree only if it is listed.
+lappend tree_nets [[[$block findBTerm fabric_clk] getNet] getName]
+set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -clk_nets [join $tree_nets] \
   -buf_list $clock_buffer \
   -root_buf $clock_buffer \
   -sink_clustering_enable \
+  -sink_clustering_max_diameter 30 \
+  -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 
 # partition branches
@@ -113,8 +252,8 @@ foreach {group branch} {1 2 5 4} {
   foreach offset {-1 0 1 2} {
     set partition [expr {$group + $offset}]
     set mid_channel [expr {$offset == 2 ? $group + 1 : $group}]
-    set mid [clock_cell clktrunk_mid_$partition $clock_buffer {*}[at $mid_channel [expr {-8 - 4 * $offset}]]]
-    set leaf [clock_cell clktrunk_leaf_$partition $clock_buffer {*}[at $partition 0]]
+    set mid [clock_cell clktrunk_mid_$partition $clock_buffer {*}[at $mid_channel [expr {-6 - 2 * $offset}]]]
+    set leaf [clock_cell clktrunk_leaf_$partition $clock_buffer $pin_x [lindex $channel_y $partition]]
     clock_wire clknet_trunk_mid_$partition $mid [list $leaf]
     clock_wire clknet_trunk_leaf_$partition $leaf [list [lindex $partition_pins $partition]]
     lappend mids $mid
@@ -136,26 +275,6 @@ estimate_parasitics -placement
 # pins levelled
 # Wire lengths differ within each half, so an early pin gets buffers between its mid and leaf buffers
 # until it lies within half a buffer of the latest pin at the slow corner.
-proc pin_arrival {iterm corner} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [expr {1e12 * [dict get $times core_clk $corner]}]
-}
-
-proc insert_delay {cell name master} {
-  set input [[$cell findITerm A] getNet]
-  lassign [$cell getLocation] x y
-  set buffer [clock_cell $name $master [microns $x] [microns $y]]
-  [$cell findITerm A] disconnect
-  [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$cell findITerm A] connect $net
-  return $buffer
-}
-
 set delay_buffer BUFx4_ASAP7_75t_L
 set added 0
 for {set round 0} {$round < 4} {incr round} {
@@ -176,6 +295,46 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 puts "clock trunk: $added delay buffers before the partition leaves"
+
+# register groups levelled
+# Each group is raised towards the latest group's mean at the slow corner by delay buffers ahead of its
+# own buffer. A buffer's step is measured on every round, and a group stops within half a step, because
+# a group raised past the latest would raise every other group in the next round.
+proc group_mean {group corner} {
+  set times [lmap iterm [dict get $::group_registers $group] {pin_arrival $iterm $corner}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set means [dict map {group registers} $group_registers {group_mean $group SS}]
+puts [format "register groups: %d groups, means %.1f to %.1f ps at SS before levelling" [dict size $means] \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set buffer_step 40.0
+set levelled 0
+for {set round 0} {$round < 12} {incr round} {
+  set counts {}
+  dict for {group mean} $means {
+    set count [expr {int(($latest - $mean) / $buffer_step + 0.5)}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_delay [dict get $group_buffers $group] clkregs_delay_$levelled $delay_buffer
+      incr levelled
+    }
+    if {$count > 0} {
+      dict set counts $group $count
+    }
+  }
+  if {[dict size $counts] == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set raised [dict map {group registers} $group_registers {group_mean $group SS}]
+  set steps [lmap {group count} $counts {expr {([dict get $raised $group] - [dict get $means $group]) / $count}}]
+  set buffer_step [expr {max(5.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
+  set means $raised
+}
+puts [format "register groups: %d delay buffers of %.1f ps, means %.1f to %.1f ps at SS" $levelled $buffer_step \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
 # registers against the partitions
 # The top's registers are clocked with the partitions' own registers, that is the pins plus the

@@ -5,10 +5,11 @@ set block [ord::get_db_block]
 set reports [file rootname $::env(STAGE_OUTPUT)]
 
 # detailed route
+# Global routing named M8 as its top layer without capacity. The detailed router takes its layers from
+# the design, so they end on M7 here.
+set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
   -output_drc $reports.drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -droute_end_iter 64 \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]

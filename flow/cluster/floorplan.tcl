@@ -9,8 +9,11 @@ set tech [ord::get_db_tech]
 source [file dirname [info script]]/../scripts/scan_swap.tcl
 
 # placement grid
-# A partition's origin lies on the site grid and on the M4 and M5 tracks, so that its west, east and
-# north pins stay on the cluster's tracks. Its M6 pins cannot share that grid as well.
+# A partition's origin lies on the site grid in x and on the M4, M5 and M6 tracks, so that its west,
+# east and north pins stay on the cluster's tracks. On the row grid as well, its pitch would rise to
+# 120.96 um, so the partitions leave the rows. With the M6 pins off track by a quarter or three quarters
+# of a pitch, every bit jogged on M6, where ASAP7 allows rectangles only, and detailed routing stalled
+# at 34,340 violations.
 proc lcm {a b} {
   set x $a
   set y $b
@@ -29,6 +32,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set x_grid [lcm [$site getWidth] [[$tech findLayer M5] getPitchX]]
 set y_grid [lcm [$site getHeight] [[$tech findLayer M4] getPitchY]]
+set partition_grid [lcm [[$tech findLayer M4] getPitchY] [[$tech findLayer M6] getPitchY]]
 proc grid_up {microns grid} {
   return [microns [expr {$grid * int(ceil(double([dbu $microns]) / $grid - 1e-9))}]]
 }
@@ -53,13 +57,14 @@ set max_channel 12.0
 set core_x $die_margin
 set core_y $die_margin
 set partition_x [expr {$core_x + [grid_up $side_strip $x_grid]}]
-set partition_pitch [grid_up [expr {$partition_height + $min_channel}] $y_grid]
+set partition_y [grid_up $core_y $partition_grid]
+set partition_pitch [grid_up [expr {$partition_height + $min_channel}] $partition_grid]
 set channel [expr {$partition_pitch - $partition_height}]
 if {$channel > $max_channel} {
   utl::error FLW 1102 [format "channel of %.2f um is wider than %.1f um" $channel $max_channel]
 }
 set core_right [expr {$core_x + [grid_up [expr {$partition_x + $partition_width + $side_strip - $core_x}] [$site getWidth]]}]
-set partitions_top [expr {$core_y + 7 * $partition_pitch + $partition_height}]
+set partitions_top [expr {$partition_y + 7 * $partition_pitch + $partition_height}]
 set core_top [expr {$core_y + [grid_up [expr {$partitions_top + $north_strip - $core_y}] [$site getHeight]]}]
 set die_right [expr {$core_right + $die_margin}]
 set die_top [expr {$core_top + $die_margin}]
@@ -77,7 +82,7 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # partitions, one column, partition 0 at the south
 set index 0
 foreach inst $partitions {
-  set y [expr {$core_y + $index * $partition_pitch}]
+  set y [expr {$partition_y + $index * $partition_pitch}]
   place_macro -macro_name [$inst getName] -location [list $partition_x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s at %.3f %.3f" [$inst getName] $partition_x $y]

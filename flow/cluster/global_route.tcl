@@ -40,8 +40,22 @@ save_image -width 1500 -display_option {{Heat Maps/Routing Congestion} true} $re
 
 # timing on the routes
 estimate_parasitics -global_routing
+puts "before levelling"
+report_slack
+report_clock_balance
+
+# clock levelling
+# The router still takes the long clock nets between channels round detours of 40 to 100 um on M6, and
+# more on some than on others, so the tree is levelled again on the routes.
+level_clock_tree BUFx4_ASAP7_75t_L 4
+
+# The new cells leave the nets that they touched marked as changed, which an estimate on the global
+# routes does not clear and which stops the next repair with EST-0104. A placement estimate clears them.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 puts "before repair"
 report_slack
+report_clock_balance
 
 # repair
 # Repair moves cells, so the nets that it touches are routed again incrementally. Legalisation moves

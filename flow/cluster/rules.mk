@@ -60,13 +60,13 @@ $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/3_place.odb.sha256 | $(CLUSTER_BU
 
 $(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/4_cts.odb.sha256 | $(CLUSTER_BUILD)/3_place.odb
 	$(call cluster_stage,$(CLUSTER_BUILD)/3_place.odb,flow/cluster/cts.tcl)
-	grep -E "^((before|after) repair|(SS|FF) setup|clock latency|placed:)" $(CLUSTER_LOG_DIR)/4_cts.log
+	grep -E "^((before|after) repair|(SS|FF) setup|clock (latency|trunk)|register groups|placed:)" $(CLUSTER_LOG_DIR)/4_cts.log
 
 # The congestion picture needs Qt, which runs without a display only offscreen.
 $(CLUSTER_BUILD)/5_1_grt.odb: $(CLUSTER_BUILD)/5_1_grt.odb.sha256 | $(CLUSTER_BUILD)/4_cts.odb
 	export QT_QPA_PLATFORM=offscreen
 	$(call cluster_stage,$(CLUSTER_BUILD)/4_cts.odb,flow/cluster/global_route.tcl)
-	grep -E "^((before|after) repair|(SS|FF) setup|clock latency|placed:|Total +[0-9])" $(CLUSTER_LOG_DIR)/5_1_grt.log
+	grep -E "^((before|after) (repair|levelling)|(SS|FF) setup|clock (latency|levelling)|placed:|Total +[0-9])" $(CLUSTER_LOG_DIR)/5_1_grt.log
 
 $(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/5_2_route.odb.sha256 | $(CLUSTER_BUILD)/5_1_grt.odb
 	$(call cluster_stage,$(CLUSTER_BUILD)/5_1_grt.odb,flow/cluster/detail_route.tcl)
