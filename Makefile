@@ -309,7 +309,8 @@ flat-timing:
 	for run in $(FLAT_RUNS) damaged; do
 	  partition=build/signoff/pcv_partition corner=$${run%-*} mode=$${run#*-}
 	  [ $$run = damaged ] && partition=$(FLAT)/damaged corner=SS mode=func
-	  FLAT_CLUSTER=build/signoff/pcv_cluster FLAT_PARTITION=$$partition FLAT_CORNER=$$corner FLAT_MODE=$$mode 	    FLOW_VARS=$(FLOW_VARS) openroad -no_init -exit -threads 2 scripts/flat_timing.tcl > $(FLAT)/$$run.log 2>&1 &
+	  FLAT_CLUSTER=build/signoff/pcv_cluster FLAT_PARTITION=$$partition FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLOW_VARS=$(FLOW_VARS) sta -no_init -exit -threads 2 scripts/flat_timing.tcl > $(FLAT)/$$run.log 2>&1 &
 	done
 	wait
 	grep -h -E '^(worst|ports|PASS|FAIL)' $(addprefix $(FLAT)/,$(addsuffix .log,$(FLAT_RUNS)))

@@ -138,3 +138,23 @@ own lines, the diagnosis and what followed.
      - 0
      - 0
      - 49,528 cells, 56.6% on the final layout
+   * - :doc:`cluster-grt-2`
+     - cluster tree by register groups, partition views of partition-route-1 and of the frozen RTL
+     - cluster
+     - global route after repair
+     - -17.7
+     - -27.1
+     - -45.4 (FF)
+     - 0
+     -
+     - 26,774 cells
+   * - :doc:`cluster-route-1`
+     - 70aac7b, partition views of partition-eco-1
+     - cluster
+     - detailed route to one short, final and GDS by hand, sign-off of every layout and timing check
+     - +31.5 (sign-off)
+     - 0
+     - -10.1 (FF)
+     - 0
+     - 1 (router)
+     - 24,889 cells, die 174.37 x 957.69 um

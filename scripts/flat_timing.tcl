@@ -6,6 +6,12 @@
 #   FLAT_MODE       func or shift
 #   FLOW_VARS       the partition's flow variables, for the platform's Liberty files
 # The script ends with an error when any path misses or when a port group has no path.
+# OpenROAD flattens the hierarchy on linking, so this script runs in sta, which names the command suppress_msg
+if {[info commands suppress_message] eq ""} {
+  proc suppress_message {tool id} {
+    suppress_msg $id
+  }
+}
 source flow/scripts/common.tcl
 
 set corner $::env(FLAT_CORNER)
@@ -44,7 +50,7 @@ set groups [dict get {
 } $mode]
 puts "flat timing of pcv_cluster, $mode mode, $corner"
 foreach {delay} {max min} {
-  set slack [sta::worst_slack_cmd $delay]
+  set slack [expr {1e12 * [sta::worst_slack_cmd $delay]}]
   puts [format "worst %s slack: %.1f ps" [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
   if {$slack < 0} {
     set failed 1
