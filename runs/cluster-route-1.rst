@@ -249,8 +249,42 @@ coverage and mutants were left out, since CI runs them on this RTL.
 Sign-off counts 24,889 cells on a die of 174.37 x 957.69 um (166,989 um2),
 11,913 of them logic cells, buffers and ties aside.
 
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' sign-off netlists and SPEF in sta,
+with every partition's own parasitics, one corner and mode a session. The
+damaged partition SPEF (every capacitance twenty times) failed as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Worst setup
+     - Worst hold
+     - Ports
+   * - SS, func
+     - +9.2 ps (``in_valid[4]`` to partition 4's bank 0 clock gate)
+     - +5.6 ps
+     - pass
+   * - FF, func
+     - +247.0 ps
+     - -16.3 ps (``scan_in[159]`` into partition 7)
+     - fail: ``in_valid[3]`` hold -8.1 ps
+   * - SS, shift
+     - +3,455.4 ps
+     - +9.3 ps
+     - pass
+   * - FF, shift
+     - +3,840.9 ps
+     - +1.2 ps
+     - pass
+
 Open
 ----
+
+* Hold at FF in flat timing, on the top scan inputs into the partitions
+  and on ``in_valid[3]``, which the views do not show.
 
 * The M6 short between ``net9093`` and partition 6, and a route stage that
   ends clean under ``make``.

@@ -13,7 +13,7 @@ The partition `pcv_partition` is signed off at revision A: `signoff run signoff/
 - **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.4%, and 27 of 30 and 19 of 20. CI runs coverage at both levels.
 - **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Sign-off passes every check in both modes and at SS, TT and FF (setup +7.0 ps at SS, hold +5.6 ps at FF, port skew 44.4 ps, IR drop 0.355%, DRC and LVS clean).
 - **Cluster.** Routed on the partition's final views to one M6 short, and taken to GDS by hand from the route stage's failed database (run [cluster-route-1](runs/cluster-route-1.rst), scripts of 70aac7b). Sign-off of that layout passes clocks, DRC, LVS, placement, grid, equivalence and the constraint checks, and fails slack (hold at FF -10.1 ps on 9 top scan inputs), electrical (23 slew pins at SS), IR drop (4.34% against 2.5), routing (the short), crossings (entries for the laid-out cluster) and structure (`ahb_htrans[0]` unread). Each miss stands in `signoff/pending`.
-- **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-1 every chain passed (64,951 flops, longest 389). `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. `make signoff` runs both levels' sign-off and these checks.
+- **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-1 every chain passed (64,951 flops, longest 389). `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels: on cluster-route-1 it passes at SS in both modes (setup +9.2 ps, hold +5.6 ps in func) and at FF in shift, and misses hold at FF in func (-16.3 ps from `scan_in[159]` into partition 7, -8.1 ps on `in_valid[3]`). `make signoff` runs both levels' sign-off and these checks.
 
 Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Partition setup at SS is +7.0 ps and hold at FF +5.6 ps, so flat timing in the cluster, which reads a block's hold a few ps worse, may miss there. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
 
