@@ -70,18 +70,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after placement, and the RTL ties scan_out low"
 
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ like NONSEQ, so only ahb_htrans[1] tells whether a transfer is requested"
+
 # core reset
+# Shift mode only shifts the chains and is not searched for crossings, so the reset takes no entry there.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous at the port, and with scan_mode at 0 its raw value reaches only the synchronizer u_reset_sync.u_sync"
 
+# partition scan inputs
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in shift, scan_mode passes the raw reset to the distribution registers for the tester, and no data crosses"
+from = ["scan_in"]
+to = ["g_partition[*].u_partition.scan_in"]
+modes = ["func"]
+reason = "the functional constraints cut setup from the scan inputs, so they count as asynchronous here. With scan_en at 0 a partition's scan inputs select nothing, which the rtl check of the partition proves, so no data crosses"
 
 # command and counter read handshakes
 [[crossing]]
@@ -96,7 +105,9 @@ reason = "four-phase acknowledges of the core into u_ahb_slave.u_cmd_ack_sync an
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.desc", "u_ahb_slave.cmd_row", "u_ahb_slave.phase_part", "u_ahb_slave.phase_word"]
+# The laid-out netlist names the staged row and the counter select by the slave's outputs
+# (desc drives cmd_data, phase_part and phase_word drive count_part and count_index).
+from = ["u_ahb_slave.cmd_data", "u_ahb_slave.cmd_row", "u_ahb_slave.count_part", "u_ahb_slave.count_index"]
 reason = "the staged row, its table row and the counter select stay stable while the request is high, and the core copies them through a clock gate that the synchronized request enables. The counter select is loaded one fabric cycle before count_req rises and stays stable for at least two core cycles before count_value is loaded, so the SDC bounds it by two core periods"
 
 [[crossing]]
@@ -107,7 +118,8 @@ reason = "the holding register is loaded before count_ack rises, and the slave t
 # status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bcast.busy", "u_cfg_chain.held", "top_rst_n"]
+# top_rst_n is the distribution register u_reset_sync.rst_n_out[8] in the laid-out netlist
+from = ["u_bcast.busy", "u_cfg_chain.held", "u_reset_sync.rst_n_out[8]"]
 reason = "STATUS bits bcast_busy, held and core_reset, each bit through its own pcv_sync in the slave, which may lag the core by up to three fabric cycles"
 
 # bumps
