@@ -10,6 +10,13 @@ create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 
 source [file join [file dirname [info script]] cluster_common.sdc]
 
+# hold guard band into the partitions
+# Flat timing reads hold inside a partition 4 to 6 ps worse than its view does, and the scan inputs lost
+# up to 12 ps of hold from the global routes to the extracted layout. The flow therefore repairs hold on
+# the inputs that reach partitions and registers against a min input delay of -15 ps. Sign-off keeps 0.
+set_input_delay {*}$core_mean -min -15 [get_ports in_*]
+set_input_delay {*}$core_mean -min -15 [get_ports $core_scan_in]
+
 # scan enable and test mode
 # Both are left free here rather than held, so that the flow also repairs hold on the shift paths.
 # Sign-off holds each at 0 or 1 in every mode, so their own trees need no hold buffers, which would

@@ -328,6 +328,13 @@ need about 100 ps of hold delay at FF on the reset, which delay cells stretch
 to up to 300 ps at SS. Flat
 timing across the hierarchy confirms every cluster port.
 
+Flat timing reads hold inside a partition 4 to 6 ps worse than its timing
+view does, and the extracted routes of the top's scan inputs gave up to 12 ps
+less hold than their global routes. The cluster flow therefore repairs hold
+on the ingress and core scan inputs against a minimum input delay of -15 ps,
+where sign-off keeps 0, and repairs hold once more on the routed cluster's
+own extraction before fill.
+
 Revision A closes with extra setup margin in the partition, so that revision
 B's ECO at 943 ps touches well under the allowed 5% of each level's
 instances.
@@ -404,9 +411,14 @@ The partition routes signals on M1 to M6. Its grid has M1 rails, M5 and M6
 straps, straps over every memory that reach the memory's M4 supply pins, and
 its supply pins on M6. The cluster routes signals on M1 to M7, carries
 supply on M7 straps, M8 and M9, and is fed at M9 bumps. Its grid has M1 and
-M2 rails in the channels and strips, M7 strap pairs of 0.544 um about 11 um
+M2 rails in the channels and strips, M7 strap pairs of 0.544 um about 10.4 um
 apart over the whole core, and M8 and M9 pairs of 1.6 um every 8 um. The
-partitions' M6 supply pins are joined from M7. Vias from M6 to M7 keep a cut
+partitions' M6 supply pins are joined from M7. The M7 pairs lie
+symmetrically about the partitions' middle column, with one pair on it,
+because the drop analysis of sign-off feeds a hardened block's whole current
+into its M6 supply stripes at that column, one point a stripe. With the
+nearest straps 5 um to either side, the partitions' own stripes alone read
+16 mV of the cluster's drop. Vias from M6 to M7 keep a cut
 pitch of 78 nm and from M8 to M9 one of 114 nm, because the default arrays
 break the deck's spacing rules.
 

@@ -59,9 +59,11 @@ report_clock_balance
 
 # repair
 # Repair moves cells, so the nets that it touches are routed again incrementally. Legalisation moves
-# hold by several ps, so slew and hold are repaired once more on the new routes.
+# hold by several ps, so slew and hold are repaired once more on the new routes. The slew margin is 40%,
+# because long cfg_ and port nets came out of detailed routing at up to 372 ps at SS, above the 320 ps
+# limit and far above the 256 ps that a 20% margin aims for.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 40
 repair_hold 6
 detailed_placement
@@ -70,7 +72,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 repair_hold 6
 detailed_placement
 check_placement -verbose

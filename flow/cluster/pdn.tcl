@@ -10,14 +10,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 strap pairs
-# The first pair lies in the west strip and the last in the east strip, so that the port buffers beside
-# the partitions are fed from above. The pitch between them is set near 10.8 um.
+# The pairs lie symmetrically about the partitions' middle column, near 10.8 um apart, with one pair on
+# that column and the outer pairs in the west and east strips, so that the port buffers beside the
+# partitions are fed from above. The drop analysis of sign-off feeds a hardened block's whole current into
+# its M6 supply stripes at the block's middle column, one point a stripe. Without a pair there, 5 um of
+# each stripe carried it to the nearest strap, which alone read 16 mV of drop.
 set m7_width 0.544
 set m7_spacing 0.5
 set m7_edge 1.0
-set m7_span [expr {[microns [$core dx]] - 2 * $m7_edge - 2 * $m7_width - $m7_spacing}]
-set m7_pitch [expr {$m7_span / round($m7_span / 10.8)}]
-puts [format "pdn: M7 pairs every %.3f um" $m7_pitch]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set partition_box [$inst getBBox]
+  }
+}
+set middle [microns [expr {([$partition_box xMin] + [$partition_box xMax]) / 2 - [$core xMin]}]]
+set m7_half [expr {$middle - $m7_edge - ($m7_width + $m7_spacing) / 2}]
+set m7_pitch [expr {$m7_half / round($m7_half / 10.8)}]
+puts [format "pdn: M7 pairs every %.3f um, centered on %.3f um" $m7_pitch $middle]
 
 # M8 and M9 pairs every 8 um, so that every 16 um bump covers two straps of its own net
 set top_width 1.6
