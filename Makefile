@@ -345,3 +345,5 @@ test: bench-partition bench-cluster ci-flow early-partition early-cluster check-
 
 clean:
 	rm -rf $(PARTITION) $(FLAT) build/signoff/ci_partition build/signoff/ci_cluster build/signoff/pcv_partition.early $(CLUSTER)
+include eco/rules.mk
+include eco/cluster_rules.mk

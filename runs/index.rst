@@ -158,3 +158,33 @@ own lines, the diagnosis and what followed.
      - 0
      - 1 (router)
      - 24,889 cells, die 174.37 x 957.69 um
+   * - :doc:`cluster-route-2`
+     - scripts of the commit that adds this record, partition views of partition-eco-1
+     - cluster
+     - detailed route clean, hold round on the routes, final, GDS and sign-off
+     - -19.6 (sign-off)
+     - -162.5 (sign-off)
+     - -10.8 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 27,025 cells, die 174.37 x 957.69 um
+   * - :doc:`partition-b-eco-1`
+     - revision B on the database of partition-eco-1
+     - partition, revision B
+     - threshold swaps on the routed database, GDS, views and SIGNOFF PASS at 943 ps
+     - +1.3 (sign-off)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 49,528 cells, 122 swapped
+   * - :doc:`cluster-b-eco-1`
+     - revision B on the database of cluster-route-2
+     - cluster, revision B
+     - first ECO round, stopped before routing (RSZ-0074)
+     - -18.4 (flow, before the round)
+     - -128.2
+     - -30.9 (FF, flow)
+     -
+     -
+     - 27,025 cells

@@ -1,0 +1,369 @@
+source [file dirname [info script]]/../flow/scripts/common.tcl
+
+load_clocked_input
+set block [ord::get_db_block]
+set reports [file rootname $::env(STAGE_OUTPUT)]
+
+# timing on the previous round's extraction
+foreach corner {SS FF} {
+  read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
+}
+
+proc report_round {label} {
+  puts "$label"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  puts "setup endpoints below 0: [sta::endpoint_violation_count max]"
+  puts "hold endpoints below 0: [sta::endpoint_violation_count min]"
+}
+
+report_round "before eco"
+
+# cells of revision A
+# Fill, taps and macros are not counted, so the limit is 5% of the logic cells.
+proc counted {master} {
+  return [expr {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+set start {}
+set input [open $::env(START_CELLS)]
+while {[gets $input line] >= 0} {
+  lassign $line name master x y
+  dict set start $name [list $master $x $y]
+}
+close $input
+set limit [expr {int($eco_touch_limit * [dict size $start])}]
+
+proc touched_instances {} {
+  set touched {}
+  set present {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![counted $master]} {
+      continue
+    }
+    set name [$inst getName]
+    dict set present $name 1
+    set now [list [$master getName] {*}[$inst getLocation]]
+    if {![dict exists $::start $name] || [dict get $::start $name] ne $now} {
+      lappend touched $name
+    }
+  }
+  dict for {name cell} $::start {
+    if {![dict exists $present $name]} {
+      lappend touched $name
+    }
+  }
+  return $touched
+}
+
+proc report_vt_share {} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[counted $master]} {
+      incr total
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set share [expr {100.0 * $slvt / $total}]
+  puts [format "eco: %d of %d cells SLVT, %.1f%%" $slvt $total $share]
+  if {$share > $::eco_slvt_limit} {
+    utl::error FLW 811 [format "SLVT share %.1f%% is over %g%%" $share $::eco_slvt_limit]
+  }
+}
+
+# threshold swaps
+# R, L and SL cells of one size share a footprint and pins, so a swap keeps placement and wires. Clock
+# tree cells and hold delay cells keep their flavour.
+proc vt_master {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base vt]} {
+    return NULL
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base[lindex $order $index]]
+}
+
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {![counted $master] || [regexp {^(SDF|DFF|ICG|HB)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the stages of each path, slowest first: {delay instance}
+proc path_stages {path_end} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [swappable $inst]} {
+        lappend stages [list [expr {$arrival - $previous}] $inst]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 0 $stages]
+}
+
+# A faster capture register has a shorter setup time. It comes last among its path's candidates, because
+# its clock pin load moves the tree's arrivals a little.
+proc capture_register {path_end} {
+  if {[catch {sta::sta_to_db_inst [[get_property $path_end endpoint] instance]} inst] ||
+      $inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+# Each pass takes the paths under the margin and moves the slowest stage of each one flavour, faster
+# for setup, slower for hold where the stage's setup slack allows.
+proc swap_vt {check margin step} {
+  set swapped 0
+  for {set pass 1} {$pass <= $::eco_vt_passes} {incr pass} {
+    set path_ends [find_timing_paths -path_delay $check -group_path_count $::eco_vt_paths \
+      -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $path_ends] == 0} {
+      break
+    }
+    set picks {}
+    foreach path_end $path_ends {
+      set candidates [lmap stage [path_stages $path_end] {lindex $stage 1}]
+      if {$step > 0} {
+        lappend candidates [capture_register $path_end]
+      }
+      foreach inst $candidates {
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set master [vt_master [$inst getMaster] $step]
+        if {$master eq "NULL" || [dict exists $picks [$inst getName]]} {
+          continue
+        }
+        if {$step < 0 && [setup_slack $inst] < $::eco_setup_margin + $::eco_hold_setup_reserve} {
+          continue
+        }
+        dict set picks [$inst getName] [list $inst $master]
+        break
+      }
+    }
+    if {[dict size $picks] == 0} {
+      break
+    }
+    dict for {name pick} $picks {
+      lassign $pick inst master
+      $inst swapMaster $master
+    }
+    incr swapped [dict size $picks]
+    puts [format "eco: %s pass %d, %d paths, %d swaps, worst %s slack %.1f" $check $pass \
+      [llength $path_ends] [dict size $picks] [expr {$check eq "max" ? "setup" : "hold"}] \
+      [worst_slack -$check]]
+  }
+  return $swapped
+}
+
+proc setup_slack {inst} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+  }
+  return $worst
+}
+
+if {$eco_vt_setup} {
+  puts "eco: [swap_vt max $eco_setup_margin 1] setup swaps"
+}
+
+# sizing and buffering on what the swaps left
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getWidth]]
+}
+set repair [expr {($eco_size_setup && [worst_slack -max] < $eco_size_margin)}]
+if {$eco_vt_hold && [worst_slack -min] < $eco_hold_margin} {
+  puts "eco: [swap_vt min $eco_hold_margin -1] hold swaps"
+}
+set repair [expr {$repair || ($eco_buffer_hold && [worst_slack -min] < $eco_hold_margin)}]
+
+proc fits_in_place {inst} {
+  set box [$inst getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$box xMax] > [$core xMax]} {
+    return 0
+  }
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {$repair} {
+  # Only new and resized cells may move, so every other cell is locked around the placer.
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  # The hold delay cells on the reset and memory paths were placed for FF, so setup repair leaves them.
+  set delay_cells [get_cells -quiet -hierarchical -filter "ref_name =~ HB*"]
+  if {$eco_size_setup && [worst_slack -max] < $eco_size_margin} {
+    set_dont_touch $delay_cells
+    repair_timing -setup -setup_margin $eco_size_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal
+    unset_dont_touch $delay_cells
+  }
+  if {$eco_buffer_hold && [worst_slack -min] < $eco_hold_margin} {
+    repair_hold $eco_hold_margin
+  }
+
+  # A wider cell stays where it is if the sites beside it are free, so revision A's placement holds.
+  # New cells and those that must move keep a site free on either side, because one that abuts an old
+  # cell can leave a pin of that cell without an access point for the router (DRT-1231).
+  set changed {}
+  set in_place 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]} {
+      lappend changed $name
+    } elseif {[lindex [dict get $placed_before $name] 1] != [[$inst getMaster] getWidth]} {
+      if {[fits_in_place $inst]} {
+        incr in_place
+      } else {
+        $inst setPlacementStatus PLACED
+        lappend changed $name
+      }
+    }
+  }
+  puts "eco: $in_place wider cells in place, [llength $changed] new or moved cells"
+  if {[llength $changed] > 0} {
+    set_placement_padding -instances [get_cells [lmap name $changed {string map {\\ {}} $name}]] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # nets of new, moved and wider cells lose their wires
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] &&
+        [dict get $placed_before $name] eq [list [$inst getLocation] [[$inst getMaster] getWidth]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  proc destroy_wires {nets} {
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  destroy_wires [dict values $nets]
+  puts "eco: [dict size $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $reports.congestion.rpt
+  global_connect
+
+  # The router can find no access to a pin beside a new cell on a net that kept its wires (DRT-1231).
+  # That net is routed again too, and the router starts over.
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      tee -file $reports.router.log [list detailed_route -output_drc $reports.drc.rpt \
+        -droute_end_iter $router_iterations -verbose 1]
+    }]
+    if {!$failed} {
+      break
+    }
+    set log [open $reports.router.log]
+    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name]
+    close $log
+    if {$attempt == 5 || !$found} {
+      utl::error FLW 812 "detailed route failed, see $reports.router.log"
+    }
+    set inst [$block findInst [file dirname $pin_name]]
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    puts "eco: no access to $pin_name, [$net getName] routed again"
+    global_route -start_incremental
+    destroy_wires [list $net]
+    global_route -end_incremental
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "router violations: $violations"
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "unrouted nets: $unrouted"
+  if {$violations > 0 || $unrouted > 0} {
+    write_db $reports-failed.odb
+    utl::error FLW 813 "routing after the eco is not clean, see $reports-failed.odb"
+  }
+} else {
+  puts "eco: no cell moved or added, wires kept"
+}
+
+# the customer's limits, over all rounds
+set touched [touched_instances]
+puts "eco: [llength $touched] of [dict size $start] cells touched since revision A, limit $limit"
+report_vt_share
+if {[llength $touched] > $limit} {
+  utl::error FLW 814 "[llength $touched] touched cells are over the limit of $limit"
+}
+write_db $::env(STAGE_OUTPUT)
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $reports.spef
+}
+report_round "after eco"
+report_check_types -max_slew -max_capacitance -violators

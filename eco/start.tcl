@@ -1,0 +1,9 @@
+read_db $::env(STAGE_OUTPUT)
+set output [open $::env(START_CELLS) w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    puts $output [list [$inst getName] [$master getName] {*}[$inst getLocation]]
+  }
+}
+close $output

@@ -8,14 +8,17 @@ The specification is [doc/interface.rst](doc/interface.rst) (ports and registers
 
 ## Status
 
-The partition `pcv_partition` is signed off at revision A: `signoff run signoff/pcv_partition.toml` gives SIGNOFF PASS on the layout of run [partition-eco-1](runs/partition-eco-1.rst), built by `make all` from commit 773dfc0, and its figures are recorded in `runs/signoff.csv`. The cluster is not signed off, and revision B has not started. The partition's RTL is frozen at commit 6e1beb1, at 51.7% utilization on the placed partition and an outline of 157.95 x 105.30 um (1.5 to 1), recorded in [doc/plan.rst](doc/plan.rst) and [runs/partition-route-4.rst](runs/partition-route-4.rst).
+The partition `pcv_partition` is signed off at both revisions. At revision A, `signoff run signoff/pcv_partition.toml` gives SIGNOFF PASS on the layout of run [partition-eco-1](runs/partition-eco-1.rst), built by `make all` from commit 773dfc0. Revision B, made from that database by threshold swaps alone (122 cells, no wire changed), gives SIGNOFF PASS at 943 ps with `signoff run signoff/pcv_partition_b.toml` (run [partition-b-eco-1](runs/partition-b-eco-1.rst)). Both are recorded in `runs/signoff.csv`. The cluster is not signed off at either revision. The partition's RTL is frozen at commit 6e1beb1, at 51.7% utilization on the placed partition and an outline of 157.95 x 105.30 um (1.5 to 1), recorded in [doc/plan.rst](doc/plan.rst) and [runs/partition-route-4.rst](runs/partition-route-4.rst).
 
 - **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.4%, and 27 of 30 and 19 of 20. CI runs coverage at both levels.
-- **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Sign-off passes every check in both modes and at SS, TT and FF (setup +7.0 ps at SS, hold +5.6 ps at FF, port skew 44.4 ps, IR drop 0.355%, DRC and LVS clean).
-- **Cluster.** Routed on the partition's final views to one M6 short, and taken to GDS by hand from the route stage's failed database (run [cluster-route-1](runs/cluster-route-1.rst), scripts of 70aac7b). Sign-off of that layout passes clocks, DRC, LVS, placement, grid, equivalence and the constraint checks, and fails slack (hold at FF -10.1 ps on 9 top scan inputs), electrical (23 slew pins at SS), IR drop (4.34% against 2.5), routing (the short), crossings (entries for the laid-out cluster) and structure (`ahb_htrans[0]` unread). Each miss stands in `signoff/pending`.
-- **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-1 every chain passed (64,951 flops, longest 389). `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels: on cluster-route-1 it passes at SS in both modes (setup +9.2 ps, hold +5.6 ps in func) and at FF in shift, and misses hold at FF in func (-16.3 ps from `scan_in[159]` into partition 7, -8.1 ps on `in_valid[3]`). `make signoff` runs both levels' sign-off and these checks.
+- **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Sign-off passes every check in both modes and at SS, TT and FF (setup +7.0 ps at SS, hold +5.6 ps at FF, port skew 44.4 ps, IR drop 0.355%, DRC and LVS clean). Revision B passes with setup +1.3 ps at SS, hold +5.6 ps at FF and an IR drop of 0.365%.
+- **Cluster, revision A.** Run [cluster-route-2](runs/cluster-route-2.rst) (scripts of this commit) routes clean with `make cluster-gds`, repairs hold once more on the routed cluster's extraction and goes to GDS. Sign-off of that layout passes routing, IR drop (1.95%), clocks (port skew 19.7 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals and LVS. It fails slack (setup -19.6 ps at SS on 20 ingress and top scan inputs, hold -10.8 ps at FF on `in_valid[7]`) and electrical (2 pins at 322.5 ps of slew against 320). Each miss stands in `signoff/pending`.
+- **Cluster, revision B.** The ECO scripts (`eco/cluster_b.tcl`, `eco/cluster_rules.mk`, `signoff/pcv_cluster_b.toml`) exist, but their first round stopped before routing on revision A's final database (run [cluster-b-eco-1](runs/cluster-b-eco-1.rst)). No revision B cluster database, GDS or sign-off exists.
+- **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-2 every chain passed (64,951 flops, longest 389). `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. On cluster-route-2 it passes at SS in shift and fails elsewhere: hold at FF -31.7 ps in func and -16.1 ps in shift (`in_valid[7]` into partition 7), and setup at SS in func -24.9 ps (`in_data[3970]` into partition 7). `make signoff` runs both levels' sign-off and these checks.
 
-Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Partition setup at SS is +7.0 ps and hold at FF +5.6 ps, so flat timing in the cluster, which reads a block's hold a few ps worse, may miss there. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
+Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
+
+The cluster's remaining timing misses have two causes found in cluster-route-2 and not yet fixed. The cluster's ECO and final stages read the SDC before the parasitics, so `at_mean_arrival` picks its port reference register on latencies without wires, and the flow reads the ingress ports about 23 ps better than sign-off does. The hold round's delay cells were placed on that reading and took the setup of `in_valid`. Partition 7's clock pin also drifted from the tree stage to the routes and lies 50.4 ps after the registers' mean at FF, which leaves `in_valid[7]` no window between setup and hold. The flow's hold band of 15 ps on the ingress and scan inputs cost 1,461 hold buffers on the routes. Revision B's partition has only 1.3 ps of setup margin at SS, and its throughput goal is the exact 542.72 Gb/s of 512 bits at 1.06 GHz, which the specification rounds to 543 (543 would need 942.9 ps).
 
 Memory timing at every corner is an estimate: the SRAMs have typical views only, and their arcs are scaled by the ratios measured on ASAP7's own cells ([doc/plan.rst](doc/plan.rst), Budgets). `write_timing_model` in the installed OpenROAD leaves out every derate, so the partition's hand-off views carry no OCV.
 
@@ -23,21 +26,21 @@ Memory timing at every corner is an estimate: the SRAMs have typical views only,
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, revision A | 980 ps at SS | partition: setup +7.0 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup +31.5 ps at SS at sign-off, not signed off | partition-eco-1 (773dfc0), cluster-route-1 (70aac7b) |
-| core clock, revision B | 943 ps at SS | not run | |
-| hold | 8 ps uncertainty, SS and FF | partition: +5.6 ps at FF, +9.2 ps at SS at sign-off; cluster: -10.1 ps at FF (9 top scan inputs), +7.0 ps at SS | partition-eco-1, cluster-route-1 |
-| throughput | one beat per cycle, 522 Gb/s at 980 ps | 1,000 egress beats per 1,000 cycles at both levels (bench workload), 522 Gb/s | CI bench runs, 6e1beb1 |
+| core clock, revision A | 980 ps at SS | partition: setup +7.0 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup -19.6 ps at SS at sign-off (20 ingress and top scan inputs), not signed off | partition-eco-1 (773dfc0), cluster-route-2 |
+| core clock, revision B | 943 ps at SS | partition: setup +1.3 ps at sign-off, SIGNOFF PASS, 122 cells swapped of 2,476 allowed; cluster: -18.4 ps in the flow on revision A's layout, first ECO round stopped before routing | partition-b-eco-1, cluster-b-eco-1 |
+| hold | 8 ps uncertainty, SS and FF | partition: +5.6 ps at FF, +9.2 ps at SS at sign-off (revision B +5.6 ps at FF); cluster: -10.8 ps at FF (`in_valid[7]`, 2 endpoints), flat -31.7 ps | partition-eco-1, partition-b-eco-1, cluster-route-2 |
+| throughput | one beat per cycle, 522 Gb/s at 980 ps, 543 Gb/s at 1.06 GHz | 1,000 egress beats per 1,000 cycles at both levels (bench workload), 522.4 Gb/s; partition revision B 542.95 Gb/s at 943 ps | CI bench runs, 6e1beb1; cluster-route-2; partition-b-eco-1 |
 | latency | constant, at most 10 cycles | 7 cycles, checked on every beat by both benches | CI bench runs, 6e1beb1 |
 | partition size | about 25,000 cells | 41,716 synthesized, 45,892 placed, 49,528 in the final layout | partition-eco-1 |
 | partition utilization | 52% at RTL freeze | 51.7% at placement at freeze (56.6% on the final layout by sign-off's count) | partition-route-4, partition-eco-1 |
 | partition outline | 1.5 to 1 | 157.95 x 105.30 um | partition-route-4 |
-| cluster top size | about 11,000 cells | 12,808 synthesized; 24,889 in the final layout, 9,233 of them port buffers (11,913 by sign-off's count, buffers and ties aside) | cluster-route-1 |
-| SLVT share | at most 28% per level | partition: 16.3% of the placed cells, 15.8% of the final netlist's; cluster top: 12.0% of the final netlist's | partition-route-4, partition-eco-1, cluster-route-1 |
-| scan chains | at most 400 flip-flops | partition 20 chains of 388 to 389; cluster 10 top chains of 216 to 282 plus the 160 partition chains; all shifted by simulation on the final netlists | partition-eco-1, cluster-route-1 |
-| channels | at most 12 um | 10.09 um | cluster-route-1 |
-| static IR drop | 3% (0.5% partition, 2.5% cluster) | partition 0.355% VDD, 0.315% VSS; cluster 4.34% VDD, 3.67% VSS, missed (memory power an estimate at both levels) | partition-eco-1, cluster-route-1 |
-| power | | partition 58.1 mW at SS on the workload run, 27.3 mW of it in the memories; cluster 470.6 mW (memory power an estimate) | partition-eco-1, cluster-route-1 |
-| port skew | 5% of the period (49 ps) | partition 44.4 ps at SS, 32.9 ps at TT, 27.1 ps at FF; cluster 11.9 ps | partition-eco-1, cluster-route-1 |
+| cluster top size | about 11,000 cells | 12,868 by sign-off's count of the synthesized netlist; 27,025 in the final layout, 9,233 of them port buffers and 2,423 hold buffers and delay cells | cluster-route-2 |
+| SLVT share | at most 28% per level | partition: 16.3% of the placed cells, 15.8% of the final netlist's (revision B 15.9%); cluster top: 11.1% of the final netlist's | partition-route-4, partition-eco-1, partition-b-eco-1, cluster-route-2 |
+| scan chains | at most 400 flip-flops | partition 20 chains of 388 to 389; cluster 10 top chains of 216 to 282 plus the 160 partition chains; all shifted by simulation on the final netlists | partition-eco-1, cluster-route-2 |
+| channels | at most 12 um | 10.09 um | cluster-route-2 |
+| static IR drop | 3% (0.5% partition, 2.5% cluster) | partition 0.355% VDD, 0.315% VSS (revision B 0.365%, 0.324%); cluster 1.93% VDD, 1.95% VSS (memory power an estimate at both levels) | partition-eco-1, partition-b-eco-1, cluster-route-2 |
+| power | | partition 58.1 mW at SS on the workload run, 27.3 mW of it in the memories (revision B 60.0 mW); cluster 471.1 mW (memory power an estimate) | partition-eco-1, partition-b-eco-1, cluster-route-2 |
+| port skew | 5% of the period (49 ps) | partition 44.4 ps at SS, 32.9 ps at TT, 27.1 ps at FF; cluster 19.7 ps | partition-eco-1, cluster-route-2 |
 
 The partition's cell count is 1.6 times the plan's estimate at three lanes, the nearer of the two allowed lane counts. [runs/synth-lanes.rst](runs/synth-lanes.rst) gives the cause.
 
@@ -52,6 +55,8 @@ The project needs the installed tools only: OpenROAD, OpenROAD-flow-scripts (`$F
     make all           # the partition through routing, the ECO stage, GDS and the hand-off views
     make synth-cluster # the cluster top's synthesis, partitions as black boxes
     make cluster-gds   # the cluster through routing and GDS, on the partition's views in build/pcv_partition
+    make partition-b   # revision B of the partition: ECO rounds on revision A's final database, GDS, views
+    make cluster-b     # revision B of the cluster (its first round does not yet reach routing)
     make signoff       # sign-off of both levels, flat timing and the scan and reset simulations
 
 `build/` holds every result and is rebuilt from committed files. A stage reruns only when the content of its inputs changes.
