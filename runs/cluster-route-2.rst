@@ -137,6 +137,9 @@ and DRC with LVS (``--out build/signoff/c_drc``).
    * - port skew, core_clk
      - 11.9 ps
      - 19.7 ps
+   * - DRC (346 of 1,728 windows)
+     - pass
+     - pass, 74 minutes
    * - LVS
      - pass
      - pass

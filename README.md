@@ -12,7 +12,7 @@ The partition `pcv_partition` is signed off at both revisions. At revision A, `s
 
 - **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.4%, and 27 of 30 and 19 of 20. CI runs coverage at both levels.
 - **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Sign-off passes every check in both modes and at SS, TT and FF (setup +7.0 ps at SS, hold +5.6 ps at FF, port skew 44.4 ps, IR drop 0.355%, DRC and LVS clean). Revision B passes with setup +1.3 ps at SS, hold +5.6 ps at FF and an IR drop of 0.365%.
-- **Cluster, revision A.** Run [cluster-route-2](runs/cluster-route-2.rst) (scripts of this commit) routes clean with `make cluster-gds`, repairs hold once more on the routed cluster's extraction and goes to GDS. Sign-off of that layout passes routing, IR drop (1.95%), clocks (port skew 19.7 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals and LVS. It fails slack (setup -19.6 ps at SS on 20 ingress and top scan inputs, hold -10.8 ps at FF on `in_valid[7]`) and electrical (2 pins at 322.5 ps of slew against 320). Each miss stands in `signoff/pending`.
+- **Cluster, revision A.** Run [cluster-route-2](runs/cluster-route-2.rst) (scripts of this commit) routes clean with `make cluster-gds`, repairs hold once more on the routed cluster's extraction and goes to GDS. Sign-off of that layout passes routing, IR drop (1.95%), clocks (port skew 19.7 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals, DRC (346 of 1,728 windows) and LVS. It fails slack (setup -19.6 ps at SS on 20 ingress and top scan inputs, hold -10.8 ps at FF on `in_valid[7]`) and electrical (2 pins at 322.5 ps of slew against 320). Each miss stands in `signoff/pending`.
 - **Cluster, revision B.** The ECO scripts (`eco/cluster_b.tcl`, `eco/cluster_rules.mk`, `signoff/pcv_cluster_b.toml`) exist, but their first round stopped before routing on revision A's final database (run [cluster-b-eco-1](runs/cluster-b-eco-1.rst)). No revision B cluster database, GDS or sign-off exists.
 - **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-2 every chain passed (64,951 flops, longest 389). `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. On cluster-route-2 it passes at SS in shift and fails elsewhere: hold at FF -31.7 ps in func and -16.1 ps in shift (`in_valid[7]` into partition 7), and setup at SS in func -24.9 ps (`in_data[3970]` into partition 7). `make signoff` runs both levels' sign-off and these checks.
 
