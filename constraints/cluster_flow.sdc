@@ -11,11 +11,12 @@ create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 source [file join [file dirname [info script]] cluster_common.sdc]
 
 # hold guard band into the partitions
-# Flat timing reads hold inside a partition 4 to 6 ps worse than its view does, and the scan inputs lost
-# up to 12 ps of hold from the global routes to the extracted layout. The flow therefore repairs hold on
-# the inputs that reach partitions and registers against a min input delay of -15 ps. Sign-off keeps 0.
-set_input_delay {*}$core_mean -min -15 [get_ports in_*]
-set_input_delay {*}$core_mean -min -15 [get_ports $core_scan_in]
+# Flat timing reads hold inside a partition 4 to 6 ps worse than its view does, so the flow repairs
+# hold on the inputs that reach partitions and registers against a min input delay of -8 ps. Sign-off
+# keeps 0. A band of 15 ps cost 1,461 hold buffers on the routes and the setup of the ingress pins,
+# while the hold round on the routed cluster's extraction now takes up what the global routes misjudge.
+set_input_delay {*}$core_mean -min -8 [get_ports in_*]
+set_input_delay {*}$core_mean -min -8 [get_ports $core_scan_in]
 
 # scan enable and test mode
 # Both are left free here rather than held, so that the flow also repairs hold on the shift paths.

@@ -272,7 +272,10 @@ in each channel, down to the channel above partition 3. The top's register
 tree and the partition branches start there. The branches go to the
 channels above partitions 1 and 5, each of which drives four partitions at
 the same offsets, so that the two halves mirror each other and the eight
-partition clock pins see equal insertion. The top's own registers are
+partition clock pins see equal insertion. A branch to a partition whose
+pin lies one channel away from its driver crosses the partition between
+them straight up or down on M7, in the column of the pin, so that every
+such crossing has the same wire. The top's own registers are
 balanced to the partition pins plus the partition's own latency, taken
 midway between the minimum and maximum clock paths of its timing view.
 ``fabric_clk`` is distributed only in the north strip. Port budgets count from the mean
@@ -329,11 +332,23 @@ to up to 300 ps at SS. Flat
 timing across the hierarchy confirms every cluster port.
 
 Flat timing reads hold inside a partition 4 to 6 ps worse than its timing
-view does, and the extracted routes of the top's scan inputs gave up to 12 ps
-less hold than their global routes. The cluster flow therefore repairs hold
-on the ingress and core scan inputs against a minimum input delay of -15 ps,
-where sign-off keeps 0, and repairs hold once more on the routed cluster's
-own extraction before fill.
+view does. The cluster flow therefore repairs hold on the ingress and core
+scan inputs against a minimum input delay of -8 ps, where sign-off keeps 0,
+and repairs hold once more on the routed cluster's own extraction before
+fill. Each cluster stage reads its constraints after the parasitics that it
+times with, so that the port reference register is chosen on the same clock
+latencies as at sign-off.
+
+The cluster's port paths are timed against clocks of about 1 ns at SS with
+no reconvergence credit, so the 5% derates take about 90 ps of each ingress
+pin's window between setup at SS and hold at FF. ``in_valid`` has the
+narrowest window, because its two loads in the partition pull apart: the
+ingress bank's clock gate, high in the tree, sets its setup time, and the
+late-clocked ``valid[0]`` register its hold time. The partition's ECO rounds
+therefore time ``in_valid`` against 60% of the period and a hold band of
+40 ps (``constraints/partition_eco.sdc``), so that repair shortens the path to
+the gate and delays only the path to the register. Placement, the tree and
+sign-off keep the 45% budget above.
 
 Revision A closes with extra setup margin in the partition, so that revision
 B's ECO at 943 ps touches well under the allowed 5% of each level's

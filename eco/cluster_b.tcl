@@ -1,13 +1,9 @@
 source [file dirname [info script]]/../flow/cluster/common.tcl
 
-load_cluster 1
+# timing on the previous round's extraction, read ahead of the constraints
+load_cluster 1 [file rootname $::env(STAGE_INPUT)].spef
 set block [ord::get_db_block]
 set reports [file rootname $::env(STAGE_OUTPUT)]
-
-# timing on the previous round's extraction
-foreach corner {SS FF} {
-  read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
-}
 
 proc report_round {label} {
   puts $label

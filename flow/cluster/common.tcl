@@ -25,11 +25,37 @@ proc read_cluster_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc load_cluster {{clock_tree_built 0}} {
+# The SDC comes after the parasitics that a stage times with, so that at_mean_arrival picks the port
+# reference register on those latencies, as sign-off does on its extraction. Read before any wires were
+# known, it picked a register whose routed latency lay about 23 ps from the mean, and the flow read the
+# ingress ports that much better than sign-off. A stage that makes its own parasitics first loads the
+# database alone and reads the constraints itself.
+proc load_cluster_db {} {
   read_cluster_corners
   read_db $::env(STAGE_INPUT)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc load_cluster_constraints {clock_tree_built} {
   set ::clock_tree_built $clock_tree_built
   read_cluster_constraints
+}
+
+# parasitics: none, placement, or a SPEF file read for both corners
+proc load_cluster {{clock_tree_built 0} {parasitics none}} {
+  load_cluster_db
+  switch -- $parasitics {
+    none {}
+    placement {
+      estimate_parasitics -placement
+    }
+    default {
+      foreach corner {SS FF} {
+        read_spef -corner $corner $parasitics
+      }
+    }
+  }
+  load_cluster_constraints $clock_tree_built
 }
 
 proc partitions {} {

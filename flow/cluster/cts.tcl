@@ -240,7 +240,13 @@ clock_tree_synthesis \
 # partition branches
 # From the middle channel the branches go to channel 1 and channel 5. Each of those drives four
 # partitions, at the same offsets of channel, so the two halves mirror each other and every pin sits
-# behind the same number of buffers.
+# behind the same number of buffers. A mid buffer in another channel than its leaf stands in the leaf's
+# column, so that its net crosses the partition between them straight up or down on M7. From the
+# trunk's column those nets took M7 over the southern partitions and, where the buses to the
+# northern partitions fill M7, a detour of 60 um on M5 and M6 through the east strip: partition 7's
+# pin came 60 ps later at SS on the global routes than on the tree's estimate, and its wire-heavy path
+# stayed 27 ps late at FF after levelling at SS. In the leaf's column every
+# crossing took M7 on the global routes, and the pins lay within 16 ps at FF before levelling.
 set branches [list $register_root]
 set leaves {}
 foreach {group branch} {1 2 5 4} {
@@ -252,7 +258,11 @@ foreach {group branch} {1 2 5 4} {
   foreach offset {-1 0 1 2} {
     set partition [expr {$group + $offset}]
     set mid_channel [expr {$offset == 2 ? $group + 1 : $group}]
-    set mid [clock_cell clktrunk_mid_$partition $clock_buffer {*}[at $mid_channel [expr {-6 - 2 * $offset}]]]
+    if {$offset == 0} {
+      set mid [clock_cell clktrunk_mid_$partition $clock_buffer {*}[at $mid_channel -6]]
+    } else {
+      set mid [clock_cell clktrunk_mid_$partition $clock_buffer [expr {$pin_x + 3 * $offset}] [lindex $channel_y $mid_channel]]
+    }
     set leaf [clock_cell clktrunk_leaf_$partition $clock_buffer $pin_x [lindex $channel_y $partition]]
     clock_wire clknet_trunk_mid_$partition $mid [list $leaf]
     clock_wire clknet_trunk_leaf_$partition $leaf [list [lindex $partition_pins $partition]]

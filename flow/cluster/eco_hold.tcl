@@ -1,16 +1,13 @@
 source [file dirname [info script]]/common.tcl
 
-load_cluster 1
+# timing on the routed cluster's extraction
+load_cluster 1 [file rootname $::env(STAGE_INPUT)].spef
 set block [ord::get_db_block]
 set reports [file rootname $::env(STAGE_OUTPUT)]
 unset_dont_use [get_lib_cells */SDFH*]
-
-# timing on the routed cluster's extraction
-foreach corner {SS FF} {
-  read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
-}
 puts "before eco"
 report_slack
+report_clock_balance
 
 # places and cells before the edits
 set before {}
@@ -35,7 +32,7 @@ repair_hold 6
 
 # endpoints that repair leaves
 # repair_timing stops on some inputs with RSZ-0064. Those get one delay cell at the load pin a round,
-# where setup at SS leaves room for it.
+# where setup at SS leaves room for it: 50 ps, against the 38.6 ps of an HB1 delay cell at SS.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 for {set round 1} {$round <= 4} {incr round} {
   set pins {}
@@ -44,7 +41,7 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach line [split [read $file] "\n"] {
     if {[regexp {^(\S+)\s.*\((VIOLATED|MET)\)\s*$} $line -> name]} {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-      if {$pin ne "" && [get_property $pin slack_max] > 40} {
+      if {$pin ne "" && [get_property $pin slack_max] > 50} {
         dict set pins $name $pin
       }
     }
@@ -63,6 +60,84 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "eco: round $round, a delay cell before [dict size $pins] pins"
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+
+# slew on the extraction
+# Repair on the global routes left long nets of u_cfg_chain up to 322.5 ps at SS, against the limit of
+# 320 ps. The driver of each net over 95% of the limit is sized up one step of its own cell family and
+# threshold voltage, and its nets are routed again with the rest.
+# a pin named as in a report, whose instance name may hold brackets escaped in the database
+proc find_iterm {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin ne ""} {
+    return [sta::sta_to_db_pin $pin]
+  }
+  set inst_name [file dirname $name]
+  foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+    set inst [[ord::get_db_block] findInst $candidate]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [file tail $name]]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# the flow's barred cells, but for the scan flops, which repair may size here
+proc dont_use_cell {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name] && ![string match SDFH* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc next_drive {master} {
+  if {![regexp {^([A-Z0-9]+?)x(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> base drive fast suffix]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  foreach cell [get_lib_cells */${base}x*$suffix] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x\\d+f?$suffix\$" $name] || [dont_use_cell $name]} {
+      continue
+    }
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && ($best eq "" || $cell_area < [lindex $best 1])} {
+      set best [list $name $cell_area]
+    }
+  }
+  return [lindex $best 0]
+}
+set_max_transition [expr {0.95 * 320}] [current_design]
+report_check_types -max_slew -violators > $reports.slew.rpt
+set sized {}
+set file [open $reports.slew.rpt]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set iterm [find_iterm $name]
+  if {$iterm eq ""} {
+    utl::error FLW 1803 "slew report names $name, which is not in the database"
+  }
+  set net [$iterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $sized [[$iterm getInst] getName]]} {
+      set inst [$iterm getInst]
+      set stronger [next_drive [[$inst getMaster] getName]]
+      if {$stronger ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        dict set sized [$inst getName] $stronger
+      }
+    }
+  }
+}
+close $file
+puts "eco: [dict size $sized] drivers sized up for slew"
 
 set changed {}
 foreach inst [$block getInsts] {

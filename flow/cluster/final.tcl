@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-load_cluster 1
+# Fill changes no wire, so the hold round's extraction serves until the final one.
+load_cluster 1 [file rootname $::env(STAGE_INPUT)].spef
 set block [ord::get_db_block]
 set output [file rootname $::env(STAGE_OUTPUT)]
 

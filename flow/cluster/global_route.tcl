@@ -1,10 +1,8 @@
 source [file dirname [info script]]/common.tcl
 
-load_cluster 1
+# The constraints are read once the global routes give the parasitics.
+load_cluster_db
 set block [ord::get_db_block]
-
-# The scan flops are barred from synthesis only, and repair may size them.
-unset_dont_use [get_lib_cells */SDFH*]
 
 # The tree's non-default rules leave the router disabling them one net at a time on the crowded counter
 # clocks, which cost more time than the double spacing is worth here.
@@ -40,6 +38,9 @@ save_image -width 1500 -display_option {{Heat Maps/Routing Congestion} true} $re
 
 # timing on the routes
 estimate_parasitics -global_routing
+load_cluster_constraints 1
+# The scan flops are barred from synthesis only, and repair may size them.
+unset_dont_use [get_lib_cells */SDFH*]
 puts "before levelling"
 report_slack
 report_clock_balance

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 load_clocked_input
+read_sdc [file join [file dirname [info script]] .. .. constraints partition_eco.sdc]
 set block [ord::get_db_block]
 set reports [file rootname $::env(STAGE_OUTPUT)]
 unset_dont_use [get_lib_cells */SDFH*]
