@@ -63,8 +63,8 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 # slew on the extraction
 # Repair on the global routes left long nets of u_cfg_chain up to 322.5 ps at SS, against the limit of
-# 320 ps. The driver of each net over 95% of the limit is sized up one step of its own cell family and
-# threshold voltage, and its nets are routed again with the rest.
+# 320 ps. The driver of each signal net over 95% of the limit is sized up one step of its own cell
+# family and threshold voltage, and its nets are routed again with the rest.
 # a pin named as in a report, whose instance name may hold brackets escaped in the database
 proc find_iterm {name} {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -125,6 +125,10 @@ foreach line [split [read $file] "\n"] {
     utl::error FLW 1803 "slew report names $name, which is not in the database"
   }
   set net [$iterm getNet]
+  # the clock tree is levelled, and its slew is judged apart
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && ![dict exists $sized [[$iterm getInst] getName]]} {
       set inst [$iterm getInst]
