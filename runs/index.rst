@@ -188,3 +188,23 @@ own lines, the diagnosis and what followed.
      -
      -
      - 27,025 cells
+   * - :doc:`cluster-grt-3`
+     - c630b0f, interim partition views from the routed partition before its ECO rounds
+     - cluster
+     - tree and global route, with the crossing branches in the pin's column
+     - -44.0 (flow, interim views)
+     - -230.0
+     - +2.5 (FF)
+     - 0
+     -
+     - 27,194 cells
+   * - :doc:`partition-eco-2`
+     - c630b0f
+     - partition
+     - GDS, views and SIGNOFF PASS, ECO rounds with the in_valid constraints
+     - +1.4 (sign-off)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 49,534 cells, 56.6%

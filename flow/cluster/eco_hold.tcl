@@ -63,7 +63,7 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 # slew on the extraction
 # Repair on the global routes left long nets of u_cfg_chain up to 322.5 ps at SS, against the limit of
-# 320 ps. The driver of each signal net over 95% of the limit is sized up one step of its own cell
+# 320 ps. The driver of each signal net over 97% of the limit is sized up one step of its own cell
 # family and threshold voltage, and its nets are routed again with the rest.
 # a pin named as in a report, whose instance name may hold brackets escaped in the database
 proc find_iterm {name} {
@@ -112,7 +112,7 @@ proc next_drive {master} {
   }
   return [lindex $best 0]
 }
-set_max_transition [expr {0.95 * 320}] [current_design]
+set_max_transition [expr {0.97 * 320}] [current_design]
 report_check_types -max_slew -violators > $reports.slew.rpt
 set sized {}
 set file [open $reports.slew.rpt]
@@ -153,6 +153,13 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] new or resized cells"
 
 if {[llength $changed] > 0} {
+  # A resized cell was locked with the rest, and it is the one that must make room.
+  foreach name $changed {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set_placement_padding -instances [get_cells [lmap name $changed {string map {\\ {}} $name}]] -left 1 -right 1
   remove_fillers
   detailed_placement
