@@ -207,7 +207,7 @@ set repair [expr {($eco_size_setup && [worst_slack -max] < $eco_size_margin)}]
 if {$eco_vt_hold && [worst_slack -min] < $eco_hold_margin} {
   puts "eco: [swap_vt min $eco_hold_margin -1] hold swaps"
 }
-set repair [expr {$repair || ($eco_buffer_hold && [worst_slack -min] < $eco_hold_margin)}]
+set repair [expr {$repair || ($eco_buffer_hold && [worst_slack -min] < $eco_buffer_hold_margin)}]
 
 proc fits_in_place {inst} {
   set box [$inst getBBox]
@@ -245,8 +245,8 @@ if {$repair} {
       -skip_buffer_removal
     unset_dont_touch $delay_cells
   }
-  if {$eco_buffer_hold && [worst_slack -min] < $eco_hold_margin} {
-    repair_hold $eco_hold_margin
+  if {$eco_buffer_hold && [worst_slack -min] < $eco_buffer_hold_margin} {
+    repair_hold $eco_buffer_hold_margin
   }
 
   # A wider cell stays where it is if the sites beside it are free, so revision A's placement holds.

@@ -8,6 +8,12 @@ set eco_slvt_limit 28
 set eco_setup_margin 12
 set eco_hold_margin 5
 
+# A hold buffer on this database costs a detailed route of the whole block, which ended with 44
+# violations on the layout of partition-eco-2. Sign-off read hold 2.1 ps below the flow there (+2.3
+# against +4.4 ps at FF), so buffers are kept for paths that sign-off would fail, and threshold swaps
+# still aim at the margin above.
+set eco_buffer_hold_margin 3
+
 # Any detailed route on this database stops at DRT-1231 on u_flags/next_index[160] and then routes the
 # whole block again, in about 20 GB. Sizing and buffering are therefore kept for paths that sign-off
 # would fail, 5.2 ps below the flow on the swapped layout.

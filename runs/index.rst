@@ -208,3 +208,23 @@ own lines, the diagnosis and what followed.
      - 0
      - 0
      - 49,534 cells, 56.6%
+   * - :doc:`cluster-route-3`
+     - 9110825 to the routed database, f1ee35b from the hold round on; partition views of partition-eco-2
+     - cluster
+     - detailed route clean, hold round on the routes, final, GDS and sign-off but DRC
+     - +13.6 (sign-off)
+     - 0
+     - -11.0 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 25,855 cells, die 174.37 x 957.69 um
+   * - :doc:`partition-b-eco-2`
+     - revision B on the database of partition-eco-2
+     - partition, revision B
+     - threshold swaps on the routed database, GDS, views and SIGNOFF PASS at 943 ps
+     - +3.2 (sign-off)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 49,534 cells, 139 touched

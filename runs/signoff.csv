@@ -1,19 +1,19 @@
 name,figure,value
 pcv_cluster,bench_egress_beats_per_kcycle,1000
-pcv_cluster,cell_area_um2,3166.21
+pcv_cluster,cell_area_um2,3065.46
 pcv_cluster,core_area_um2,162117
 pcv_cluster,die_area_um2,166989
 pcv_cluster,excepted_endpoints,1264
 pcv_cluster,exceptions,13
-pcv_cluster,hold_slack_ns,-0.010841
+pcv_cluster,hold_slack_ns,-0.011027
 pcv_cluster,max_delays_ns,34.94
 pcv_cluster,period_ns,0.98
-pcv_cluster,power_mw,471.056
-pcv_cluster,setup_slack_ns,-0.019642
+pcv_cluster,power_mw,470.741
+pcv_cluster,setup_slack_ns,0.013573
 pcv_cluster,synth_cells,12868
 pcv_cluster,throughput_gbps,522.449
 pcv_cluster,timed_endpoints,31303
-pcv_cluster,wire_length_um,505199
+pcv_cluster,wire_length_um,514314
 pcv_partition,bench_cycles,3044
 pcv_partition,bench_egress_beats_per_kcycle,1000
 pcv_partition,cell_area_um2,6905.23
@@ -31,16 +31,16 @@ pcv_partition,timed_endpoints,32986
 pcv_partition,wire_length_um,345654
 pcv_partition_b,bench_cycles,3044
 pcv_partition_b,bench_egress_beats_per_kcycle,1000
-pcv_partition_b,cell_area_um2,6904.62
+pcv_partition_b,cell_area_um2,6905.23
 pcv_partition_b,core_area_um2,16068.2
 pcv_partition_b,die_area_um2,16632.1
 pcv_partition_b,excepted_endpoints,0
 pcv_partition_b,exceptions,2
-pcv_partition_b,hold_slack_ns,0.00564
+pcv_partition_b,hold_slack_ns,0.002285
 pcv_partition_b,period_ns,0.943
-pcv_partition_b,power_mw,60.0235
-pcv_partition_b,setup_slack_ns,0.001307
+pcv_partition_b,power_mw,60.0274
+pcv_partition_b,setup_slack_ns,0.00322
 pcv_partition_b,synth_cells,41716
 pcv_partition_b,throughput_gbps,542.948
 pcv_partition_b,timed_endpoints,32986
-pcv_partition_b,wire_length_um,345703
+pcv_partition_b,wire_length_um,345654

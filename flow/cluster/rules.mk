@@ -36,15 +36,19 @@ cluster-hold: $(CLUSTER_BUILD)/5_3_hold.odb
 cluster-final: $(CLUSTER_BUILD)/final.odb
 cluster-gds: $(CLUSTER_BUILD)/final.gds
 
+# A stage's log takes its output's name; the extraction, whose SPEF shares the route stage's name, logs
+# apart so that the route stage's log stays.
+cluster_log_name = $(basename $(notdir $(1)))$(if $(filter .spef,$(suffix $(1))),_extract)
+
 # $(call cluster_stage,INPUT,SCRIPT)
 define cluster_stage
 mkdir -p $(CLUSTER_LOG_DIR)
 start=$$SECONDS
-log=$(CLUSTER_LOG_DIR)/$(basename $(notdir $@)).log
+log=$(CLUSTER_LOG_DIR)/$(call cluster_log_name,$@).log
 STAGE_INPUT=$(1) STAGE_OUTPUT=$@ FLOW_VARS=$(CLUSTER_VARS) CLUSTER_SDC=$(CLUSTER_FLOW_SDC) PARTITION_VIEWS=$(PARTITION_VIEWS) \
   $(CLUSTER_OPENROAD) $(2) > $$log 2>&1 || { tail -20 $$log; rm -f $@; exit 1; }
 $(call check_log,$$log) || { rm -f $@; exit 1; }
-echo "$(basename $(notdir $@)) $$((SECONDS - start)) s" >> $(CLUSTER_LOG_DIR)/runtime.log
+echo "$(call cluster_log_name,$@) $$((SECONDS - start)) s" >> $(CLUSTER_LOG_DIR)/runtime.log
 endef
 
 $(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/2_floorplan.odb.sha256 | $(CLUSTER_NETLIST) $(PARTITION_LEF)

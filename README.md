@@ -2,23 +2,23 @@
 
 similaun-pcv is the ingress checksum and length validator cluster of a 25.6 Tb/s switch ASIC, in ASAP7. A cluster, `pcv_cluster`, is eight copies of the hardened partition `pcv_partition` and a top that holds the AHB-Lite slave, the table-write broadcast and the drop counters. Each partition takes one 512-bit beat per core cycle on its west edge, checks the IPv4, UDP and TCP checksums and the IP and UDP lengths of every packet in three lanes, and gives the beat with its flags and a drop bit on its east edge seven cycles later. Revision A is to be signed off at 1.02 GHz (980 ps) and revision B, made from A's routed database by timing ECO, at 1.06 GHz (943 ps).
 
-![routed partition, run partition-eco-1](runs/partition-eco-1.png)
+![routed partition, run partition-eco-2](runs/partition-eco-2.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports and registers) and [doc/plan.rst](doc/plan.rst) (pipeline, floorplan, clocking and budgets). [doc/design_review.rst](doc/design_review.rst) holds the review of the plan and [doc/integration.rst](doc/integration.rst) the notes for chip integration. [runs/index.rst](runs/index.rst) lists the runs.
 
 ## Status
 
-The partition `pcv_partition` is signed off at both revisions. At revision A, `signoff run signoff/pcv_partition.toml` gives SIGNOFF PASS on the layout of run [partition-eco-1](runs/partition-eco-1.rst), built by `make all` from commit 773dfc0. Revision B, made from that database by threshold swaps alone (122 cells, no wire changed), gives SIGNOFF PASS at 943 ps with `signoff run signoff/pcv_partition_b.toml` (run [partition-b-eco-1](runs/partition-b-eco-1.rst)). Both are recorded in `runs/signoff.csv`. The cluster is not signed off at either revision. The partition's RTL is frozen at commit 6e1beb1, at 51.7% utilization on the placed partition and an outline of 157.95 x 105.30 um (1.5 to 1), recorded in [doc/plan.rst](doc/plan.rst) and [runs/partition-route-4.rst](runs/partition-route-4.rst).
+The partition `pcv_partition` is signed off at both revisions. At revision A, `signoff run signoff/pcv_partition.toml` gives SIGNOFF PASS on the layout of run [partition-eco-2](runs/partition-eco-2.rst), built by `make all` with the scripts of commit c630b0f. Revision B, made from that database by threshold swaps alone (139 cells, no wire changed), gives SIGNOFF PASS at 943 ps with `signoff run signoff/pcv_partition_b.toml` (run [partition-b-eco-2](runs/partition-b-eco-2.rst)). Both are recorded in `runs/signoff.csv`. The cluster is not signed off at either revision. The partition's RTL is frozen at commit 6e1beb1, at 51.7% utilization on the placed partition and an outline of 157.95 x 105.30 um (1.5 to 1), recorded in [doc/plan.rst](doc/plan.rst) and [runs/partition-route-4.rst](runs/partition-route-4.rst).
 
 - **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.4%, and 27 of 30 and 19 of 20. CI runs coverage at both levels.
-- **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Sign-off passes every check in both modes and at SS, TT and FF (setup +7.0 ps at SS, hold +5.6 ps at FF, port skew 44.4 ps, IR drop 0.355%, DRC and LVS clean). Revision B passes with setup +1.3 ps at SS, hold +5.6 ps at FF and an IR drop of 0.365%.
-- **Cluster, revision A.** Run [cluster-route-2](runs/cluster-route-2.rst) (scripts of this commit) routes clean with `make cluster-gds`, repairs hold once more on the routed cluster's extraction and goes to GDS. Sign-off of that layout passes routing, IR drop (1.95%), clocks (port skew 19.7 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals, DRC (346 of 1,728 windows) and LVS. It fails slack (setup -19.6 ps at SS on 20 ingress and top scan inputs, hold -10.8 ps at FF on `in_valid[7]`) and electrical (2 pins at 322.5 ps of slew against 320). Each miss stands in `signoff/pending`.
-- **Cluster, revision B.** The ECO scripts (`eco/cluster_b.tcl`, `eco/cluster_rules.mk`, `signoff/pcv_cluster_b.toml`) exist, but their first round stopped before routing on revision A's final database (run [cluster-b-eco-1](runs/cluster-b-eco-1.rst)). No revision B cluster database, GDS or sign-off exists.
-- **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-2 every chain passed (64,951 flops, longest 389). `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. On cluster-route-2 it passes at SS in shift and fails elsewhere: hold at FF -31.7 ps in func and -16.1 ps in shift (`in_valid[7]` into partition 7), and setup at SS in func -24.9 ps (`in_data[3970]` into partition 7). `make signoff` runs both levels' sign-off and these checks.
+- **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Both rounds also time `in_valid` against 60% of the period and a hold band of 40 ps (`constraints/partition_eco.sdc`), which took its setup time in the views from 173.7 to 71.2 ps at SS. Sign-off passes every check in both modes and at SS, TT and FF (setup +1.4 ps at SS, hold +2.3 ps at FF, port skew 44.0 ps, IR drop 0.355%, DRC and LVS clean). Revision B passes with setup +3.2 ps at SS, hold +2.3 ps at FF and an IR drop of 0.365%.
+- **Cluster, revision A.** Run [cluster-route-3](runs/cluster-route-3.rst) rebuilt the cluster on the partition views of partition-eco-2 with `make cluster-gds`: clean detailed route, a hold round on the routed cluster's extraction, final stage and GDS. Its crossing branches of the partition tree now cross each partition straight on M7 in the pin's column, and every stage reads its constraints after its parasitics. Sign-off of that layout passes setup at every corner (+13.6 ps at SS), routing, IR drop (1.93% VDD, 1.95% VSS), clocks (port skew 19.9 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals (522.45 Gb/s) and LVS. It fails hold at FF by 11.0 ps on 8 endpoints (worst `scan_in[167]` into a counter scan flop) and electrical (one clock buffer input at 342.9 ps of slew against 320, one port buffer at 186.5 fF against 184.3). DRC was not run on this layout. Each miss stands in `signoff/pending`. The sign-off ran in parts with `--only` (logic, timing and layout with `--record`; function and project; LVS; bench, slack and goals together, since goals need the period that the timing group measures).
+- **Cluster, revision B.** The ECO scripts (`eco/cluster_b.tcl`, `eco/cluster_rules.mk`, `signoff/pcv_cluster_b.toml`) exist, but their first round stopped before routing on the final database of cluster-route-2 (run [cluster-b-eco-1](runs/cluster-b-eco-1.rst)), and they were not run on cluster-route-3. No revision B cluster database, GDS or sign-off exists.
+- **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-3 every chain passed (64,951 flops, longest 389), and the damaged description failed on chains 160 and 161 as it must. `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. On cluster-route-3 it passes at SS in both modes (setup +3.8 ps in func) and fails hold at FF: -34.4 ps in func (`scan_in[167]` into a counter scan flop; the ingress inputs at -23.6 ps, `in_valid[4]` into partition 4) and -9.3 ps in shift. `make signoff` runs both levels' sign-off and these checks.
 
-Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
+Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231; on partition-eco-2 a single hold buffer of revision B's hold round cost such a reroute, which ended with 44 violations, so revision B adds hold buffers only below 3 ps of flow slack. The partition's ECO constraint on `in_valid` (a hold band of 40 ps) moved its view's hold time by 14 ps only, and flat timing still reads hold into the partitions about 20 ps worse than their views. The cluster's DRC was not run on the layout of cluster-route-3. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
 
-The cluster's remaining timing misses have two causes found in cluster-route-2 and not yet fixed. The cluster's ECO and final stages read the SDC before the parasitics, so `at_mean_arrival` picks its port reference register on latencies without wires, and the flow reads the ingress ports about 23 ps better than sign-off does. The hold round's delay cells were placed on that reading and took the setup of `in_valid`. Partition 7's clock pin also drifted from the tree stage to the routes and lies 50.4 ps after the registers' mean at FF, which leaves `in_valid[7]` no window between setup and hold. The flow's hold band of 15 ps on the ingress and scan inputs cost 1,461 hold buffers on the routes. Revision B's partition has only 1.3 ps of setup margin at SS, and its throughput goal is the exact 542.72 Gb/s of 512 bits at 1.06 GHz, which the specification rounds to 543 (543 would need 942.9 ps).
+The cluster's remaining misses after cluster-route-3: the hold round on the routes left 8 endpoints short at FF (worst a top scan input into a counter scan flop), since repair stopped with RSZ-0064 and its delay-cell step, which takes pins with more than 50 ps of setup at SS, found no more; the extraction reads the clock tree 50 to 70 ps later and about twice as uneven as the global routes (registers within 113.8 ps at FF, partition pins within 49.0 ps), so the levelling on the global routes does not hold on the layout; and flat timing reads hold into the partitions about 20 ps worse than their views, since the views carry no derates, more than the flow's band of 8 ps covers. Revision B's partition has 7.8 ps of setup margin in the flow at 943 ps, and its throughput goal is the exact 542.72 Gb/s of 512 bits at 1.06 GHz, which the specification rounds to 543 (543 would need 942.9 ps).
 
 Memory timing at every corner is an estimate: the SRAMs have typical views only, and their arcs are scaled by the ratios measured on ASAP7's own cells ([doc/plan.rst](doc/plan.rst), Budgets). `write_timing_model` in the installed OpenROAD leaves out every derate, so the partition's hand-off views carry no OCV.
 
@@ -26,21 +26,21 @@ Memory timing at every corner is an estimate: the SRAMs have typical views only,
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, revision A | 980 ps at SS | partition: setup +7.0 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup -19.6 ps at SS at sign-off (20 ingress and top scan inputs), not signed off | partition-eco-1 (773dfc0), cluster-route-2 |
-| core clock, revision B | 943 ps at SS | partition: setup +1.3 ps at sign-off, SIGNOFF PASS, 122 cells swapped of 2,476 allowed; cluster: -18.4 ps in the flow on revision A's layout, first ECO round stopped before routing | partition-b-eco-1, cluster-b-eco-1 |
-| hold | 8 ps uncertainty, SS and FF | partition: +5.6 ps at FF, +9.2 ps at SS at sign-off (revision B +5.6 ps at FF); cluster: -10.8 ps at FF (`in_valid[7]`, 2 endpoints), flat -31.7 ps | partition-eco-1, partition-b-eco-1, cluster-route-2 |
-| throughput | one beat per cycle, 522 Gb/s at 980 ps, 543 Gb/s at 1.06 GHz | 1,000 egress beats per 1,000 cycles at both levels (bench workload), 522.4 Gb/s; partition revision B 542.95 Gb/s at 943 ps | CI bench runs, 6e1beb1; cluster-route-2; partition-b-eco-1 |
+| core clock, revision A | 980 ps at SS | partition: setup +1.4 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup +13.6 ps at SS at sign-off, every corner and mode, not signed off (hold, electrical) | partition-eco-2 (c630b0f), cluster-route-3 (f1ee35b) |
+| core clock, revision B | 943 ps at SS | partition: setup +3.2 ps at sign-off, SIGNOFF PASS, 139 cells swapped of 2,476 allowed; cluster: no revision B database (its first ECO round, on cluster-route-2, stopped before routing) | partition-b-eco-2, cluster-b-eco-1 |
+| hold | 8 ps uncertainty, SS and FF | partition: +2.3 ps at FF, +9.3 ps at SS at sign-off (revision B +2.3 ps at FF); cluster: -11.0 ps at FF (8 endpoints, worst a top scan input into a counter scan flop), flat -34.4 ps | partition-eco-2, partition-b-eco-2, cluster-route-3 |
+| throughput | one beat per cycle, 522 Gb/s at 980 ps, 543 Gb/s at 1.06 GHz | 1,000 egress beats per 1,000 cycles at both levels (bench workload), 522.4 Gb/s; partition revision B 542.95 Gb/s at 943 ps | CI bench runs, 6e1beb1; cluster-route-3; partition-b-eco-2 |
 | latency | constant, at most 10 cycles | 7 cycles, checked on every beat by both benches | CI bench runs, 6e1beb1 |
-| partition size | about 25,000 cells | 41,716 synthesized, 45,892 placed, 49,528 in the final layout | partition-eco-1 |
-| partition utilization | 52% at RTL freeze | 51.7% at placement at freeze (56.6% on the final layout by sign-off's count) | partition-route-4, partition-eco-1 |
+| partition size | about 25,000 cells | 41,716 synthesized, 45,892 placed, 49,534 in the final layout | partition-eco-2 |
+| partition utilization | 52% at RTL freeze | 51.7% at placement at freeze (56.6% on the final layout by sign-off's count) | partition-route-4, partition-eco-2 |
 | partition outline | 1.5 to 1 | 157.95 x 105.30 um | partition-route-4 |
-| cluster top size | about 11,000 cells | 12,868 by sign-off's count of the synthesized netlist; 27,025 in the final layout, 9,233 of them port buffers and 2,423 hold buffers and delay cells | cluster-route-2 |
-| SLVT share | at most 28% per level | partition: 16.3% of the placed cells, 15.8% of the final netlist's (revision B 15.9%); cluster top: 11.1% of the final netlist's | partition-route-4, partition-eco-1, partition-b-eco-1, cluster-route-2 |
-| scan chains | at most 400 flip-flops | partition 20 chains of 388 to 389; cluster 10 top chains of 216 to 282 plus the 160 partition chains; all shifted by simulation on the final netlists | partition-eco-1, cluster-route-2 |
-| channels | at most 12 um | 10.09 um | cluster-route-2 |
-| static IR drop | 3% (0.5% partition, 2.5% cluster) | partition 0.355% VDD, 0.315% VSS (revision B 0.365%, 0.324%); cluster 1.93% VDD, 1.95% VSS (memory power an estimate at both levels) | partition-eco-1, partition-b-eco-1, cluster-route-2 |
-| power | | partition 58.1 mW at SS on the workload run, 27.3 mW of it in the memories (revision B 60.0 mW); cluster 471.1 mW (memory power an estimate) | partition-eco-1, partition-b-eco-1, cluster-route-2 |
-| port skew | 5% of the period (49 ps) | partition 44.4 ps at SS, 32.9 ps at TT, 27.1 ps at FF; cluster 19.7 ps | partition-eco-1, cluster-route-2 |
+| cluster top size | about 11,000 cells | 12,868 by sign-off's count of the synthesized netlist; 25,855 in the final layout, 9,233 of them port buffers | cluster-route-3 |
+| SLVT share | at most 28% per level | partition: 16.3% of the placed cells, 15.9% of the final netlist's after revision B's swaps; cluster top: 11.6% of the final netlist's (2,996 of 25,855) | partition-eco-2, partition-b-eco-2, cluster-route-3 |
+| scan chains | at most 400 flip-flops | partition 20 chains of 388 to 389; cluster 10 top chains of 216 to 282 plus the 160 partition chains; all shifted by simulation on the final netlists | partition-eco-1, cluster-route-3 |
+| channels | at most 12 um | 10.09 um | cluster-route-3 |
+| static IR drop | 3% (0.5% partition, 2.5% cluster) | partition 0.355% VDD, 0.315% VSS (revision B 0.365%, 0.324%); cluster 1.93% VDD, 1.95% VSS (memory power an estimate at both levels) | partition-eco-2, partition-b-eco-2, cluster-route-3 |
+| power | | partition 58.1 mW at SS on the workload run, 27.3 mW of it in the memories (revision B 60.0 mW); cluster 470.7 mW (memory power an estimate) | partition-eco-2, partition-b-eco-2, cluster-route-3 |
+| port skew | 5% of the period (49 ps) | partition 44.0 ps at SS, 32.6 ps at TT, 26.9 ps at FF; cluster 19.9 ps | partition-eco-2, cluster-route-3 |
 
 The partition's cell count is 1.6 times the plan's estimate at three lanes, the nearer of the two allowed lane counts. [runs/synth-lanes.rst](runs/synth-lanes.rst) gives the cause.
 
