@@ -10,7 +10,7 @@ The specification is [doc/interface.rst](doc/interface.rst) (ports and registers
 
 The partition `pcv_partition` is signed off at both revisions. At revision A, `signoff run signoff/pcv_partition.toml` gives SIGNOFF PASS on the layout of run [partition-eco-2](runs/partition-eco-2.rst), built by `make all` with the scripts of commit c630b0f. Revision B, made from that database by threshold swaps alone (139 cells, no wire changed), gives SIGNOFF PASS at 943 ps with `signoff run signoff/pcv_partition_b.toml` (run [partition-b-eco-2](runs/partition-b-eco-2.rst)). Both are recorded in `runs/signoff.csv`. The cluster is not signed off at either revision. The partition's RTL is frozen at commit 6e1beb1, at 51.7% utilization on the placed partition and an outline of 157.95 x 105.30 um (1.5 to 1), recorded in [doc/plan.rst](doc/plan.rst) and [runs/partition-route-4.rst](runs/partition-route-4.rst).
 
-- **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.4%, and 27 of 30 and 19 of 20. CI runs coverage at both levels.
+- **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.5%, and 28 of 30 and 19 of 20 (sign-off of cluster-route-3). CI runs coverage at both levels.
 - **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Both rounds also time `in_valid` against 60% of the period and a hold band of 40 ps (`constraints/partition_eco.sdc`), which took its setup time in the views from 173.7 to 71.2 ps at SS. Sign-off passes every check in both modes and at SS, TT and FF (setup +1.4 ps at SS, hold +2.3 ps at FF, port skew 44.0 ps, IR drop 0.355%, DRC and LVS clean). Revision B passes with setup +3.2 ps at SS, hold +2.3 ps at FF and an IR drop of 0.365%.
 - **Cluster, revision A.** Run [cluster-route-3](runs/cluster-route-3.rst) rebuilt the cluster on the partition views of partition-eco-2 with `make cluster-gds`: clean detailed route, a hold round on the routed cluster's extraction, final stage and GDS. Its crossing branches of the partition tree now cross each partition straight on M7 in the pin's column, and every stage reads its constraints after its parasitics. Sign-off of that layout passes setup at every corner (+13.6 ps at SS), routing, IR drop (1.93% VDD, 1.95% VSS), clocks (port skew 19.9 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals (522.45 Gb/s) and LVS. It fails hold at FF by 11.0 ps on 8 endpoints (worst `scan_in[167]` into a counter scan flop) and electrical (one clock buffer input at 342.9 ps of slew against 320, one port buffer at 186.5 fF against 184.3). DRC was not run on this layout. Each miss stands in `signoff/pending`. The sign-off ran in parts with `--only` (logic, timing and layout with `--record`; function and project; LVS; bench, slack and goals together, since goals need the period that the timing group measures).
 - **Cluster, revision B.** The ECO scripts (`eco/cluster_b.tcl`, `eco/cluster_rules.mk`, `signoff/pcv_cluster_b.toml`) exist, but their first round stopped before routing on the final database of cluster-route-2 (run [cluster-b-eco-1](runs/cluster-b-eco-1.rst)), and they were not run on cluster-route-3. No revision B cluster database, GDS or sign-off exists.
