@@ -5,6 +5,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# transition limit
+# The partition views carry no transition limit on their pins, and their checks are scalar, so a long
+# net into a partition pin could arrive at any slew unseen. The standard cells' Liberty limit, 320 ps at
+# every corner, is set on the whole design: on the extraction of the last layout, scan nets from the
+# north edge reached partition scan inputs at up to 4.9 ns at SS.
+set_max_transition 320 [current_design]
+
 # on-chip variation
 # The memories sit inside the partition views, which are written for every corner, so they take no 10% derate here.
 set_timing_derate -early 0.95 -cell_delay
