@@ -282,6 +282,28 @@ midway between the minimum and maximum clock paths of its timing view.
 clock arrival at the registers, so the cluster's insertion delay is not
 spent from them as long as that balance holds.
 
+The top's register tree mirrors the partition branches: a driver in the
+channel above partition 1 serves the channels of the southern half, and one
+above partition 5 the northern half. Each channel's registers hang from a
+region buffer, and a region two channels from its driver is reached through
+a relay in the channel between, so that no net of the register tree spans
+more than one partition. The direct net of 230 um to the north strip had
+342.9 ps of slew at SS at its region buffer, against the limit of 320 ps
+(:doc:`../runs/cluster-route-3`).
+
+The tree is levelled three times: at the tree stage on placement estimates,
+at global route, and on the routed cluster's extraction. Each levelling adds
+delay buffers ahead of the early partition leaves and register groups until
+every point lies near the latest one, a point's time being the mean of its
+slow and fast arrivals. The extraction read the tree 25 to 125 ps later than
+the global routes did, and unevenly, since the long M5 hops in the east strip
+carried about 40% more capacitance than the estimate: after levelling on the
+global routes alone the registers lay 113.8 ps apart at FF, and the partition
+pins 49.0 ps (:doc:`../runs/cluster-route-3`). A net whose pins change loses
+its extracted parasitics, so the last levelling counts from the times before
+its edits, and reads the delay of each new chain through the chain's own
+short nets.
+
 Resets
 ------
 
@@ -299,6 +321,14 @@ Budgets
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Every
 mode is timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with 5% OCV derates
 on cells and nets.
+
+ASAP7's standard cells limit transitions to 320 ps at every corner. The
+partition's timing views carry no transition limit on their pins and time
+them with scalar checks, so the cluster's constraints set 320 ps on the whole
+design. Without it nothing limited the long scan and configuration nets into
+the partitions: on the extraction of cluster-route-3, 101 partition scan
+inputs and 10 ``cfg_data`` pins of partition 0 lay over 320 ps at SS, the
+worst at 4.9 ns, and sign-off, which reads the Liberty limits, passed them.
 
 .. list-table::
    :header-rows: 1
@@ -334,8 +364,8 @@ timing across the hierarchy confirms every cluster port.
 Flat timing reads hold inside a partition 4 to 6 ps worse than its timing
 view does. The cluster flow therefore repairs hold on the ingress and core
 scan inputs against a minimum input delay of -8 ps, where sign-off keeps 0,
-and repairs hold once more on the routed cluster's own extraction before
-fill. Each cluster stage reads its constraints after the parasitics that it
+and repairs hold once more on the routed cluster's own extraction, after the
+clock tree has been levelled on it and before fill. Each cluster stage reads its constraints after the parasitics that it
 times with, so that the port reference register is chosen on the same clock
 latencies as at sign-off.
 

@@ -287,21 +287,33 @@ proc registers_below {inst} {
   return $found
 }
 
-# clock levelling on the global routes
+# clock levelling
 # Every partition pin and every register group of the clock tree stage is brought to one target, the
-# latest of the group means and the pins plus the partition's own latency, at the slow corner. Delay buffers go behind the partition leaves and the group buffers, so that only the short
-# nets there are routed again. A buffer's step is measured on every round.
+# latest of the group means and the pins plus the partition's own latency. A point's time is the mean of
+# its slow and fast arrivals: levelled at the slow corner alone, the wire-heavy branches of the global
+# routes still lay 48 ps apart at the fast corner, where hold is judged.
+set level_corners {SS FF}
+
 proc level_point {point} {
-  lassign $point cell pins offset
-  set times [lmap iterm $pins {pin_arrival $iterm SS}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $offset}]
+  lassign $point cell pins offsets
+  set sum 0.0
+  foreach corner $::level_corners {
+    set times [lmap iterm $pins {pin_arrival $iterm $corner}]
+    set sum [expr {$sum + [tcl::mathop::+ {*}$times] / [llength $times] + [dict get $offsets $corner]}]
+  }
+  return [expr {$sum / [llength $::level_corners]}]
 }
 
-proc level_clock_tree {master rounds} {
+proc level_points {} {
   set block [ord::get_db_block]
   set names [lmap inst [$block getInsts] {$inst getName}]
   set points {}
-  set inside [partition_latency SS]
+  set inside {}
+  set none {}
+  foreach corner $::level_corners {
+    dict set inside $corner [partition_latency $corner]
+    dict set none $corner 0
+  }
   set index 0
   foreach inst [partitions] {
     lappend points [list [$block findInst clktrunk_leaf_$index] [list [$inst findITerm core_clk]] $inside]
@@ -315,13 +327,20 @@ proc level_clock_tree {master rounds} {
       continue
     }
     set inst [$block findInst $name]
-    lappend points [list $inst [registers_below $inst] 0]
+    lappend points [list $inst [registers_below $inst] $none]
   }
+  return $points
+}
 
-  set step 24.0
+# on the global routes
+# Delay buffers go behind the partition leaves and the group buffers, so that only the short nets there
+# are routed again. A buffer's step is measured on every round.
+proc level_clock_tree {master rounds} {
+  set points [level_points]
+  set step 20.0
   set added 0
   set times [lmap point $points {level_point $point}]
-  puts [format "clock levelling: %d points, %.1f to %.1f ps at SS" [llength $points] \
+  puts [format "clock levelling: %d points, %.1f to %.1f ps" [llength $points] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   # The target is fixed before the first round. Taken afresh each round, it followed any point that a
   # round had raised past it, and the tree ended 70 ps later than its latest point had started.
@@ -352,7 +371,202 @@ proc level_clock_tree {master rounds} {
     set step [expr {max(5.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
     set times $raised
   }
-  puts [format "clock levelling: %d delay buffers of %.1f ps, %.1f to %.1f ps at SS" $added $step \
+  puts [format "clock levelling: %d delay buffers of %.1f ps, %.1f to %.1f ps" $added $step \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   return $added
+}
+
+# on the extraction
+# The extraction read the tree 25 to 125 ps later than the global routes did, and unevenly: long M5 hops
+# in the east strip carried 40% more capacitance than the estimate, and the registers came out 113.8 ps
+# apart at the fast corner. A net whose pins change loses its extracted parasitics, so the times before
+# the edits stand, and the delay that a chain adds is read between its first buffer's input and the
+# point's input, through the new short nets alone. Chains go ahead of the point's input, so that each new
+# buffer drives a single buffer and its step does not depend on the point's load.
+proc level_clock_tree_extracted {master rounds} {
+  set points [level_points]
+  set times [lmap point $points {level_point $point}]
+  puts [format "clock levelling on the extraction: %d points, %.1f to %.1f ps" [llength $points] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  set target [tcl::mathfunc::max {*}$times]
+  set chains [lmap point $points {list}]
+  set added 0
+  set step 18.0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set grown 0
+    set index 0
+    foreach point $points time $times chain $chains {
+      # The first round's step is a guess, so it rounds down, and later rounds round to the nearest.
+      set raised [expr {$time + [chain_delay [lindex $point 0] $chain]}]
+      set count [expr {max(0, int(($target - $raised) / $step + ($round == 0 ? 0.0 : 0.5)))}]
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        lappend chain [insert_delay [lindex $point 0] clklevel_extracted_$added $master]
+        incr added
+        incr grown
+      }
+      lset chains $index $chain
+      incr index
+    }
+    if {$grown == 0} {
+      break
+    }
+    set steps {}
+    foreach point $points chain $chains {
+      if {[llength $chain] > 0} {
+        lappend steps [expr {[chain_delay [lindex $point 0] $chain] / [llength $chain]}]
+      }
+    }
+    set step [expr {max(5.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
+  }
+  set final [lmap point $points time $times chain $chains {expr {$time + [chain_delay [lindex $point 0] $chain]}}]
+  puts [format "clock levelling on the extraction: %d delay buffers of %.1f ps, %.1f to %.1f ps expected" \
+    $added $step [tcl::mathfunc::min {*}$final] [tcl::mathfunc::max {*}$final]]
+  return $added
+}
+
+# the delay of a chain inserted ahead of a cell, from the input of its first buffer, the one furthest
+# upstream, to the cell's input, as the mean over the levelling corners
+proc chain_delay {cell chain} {
+  if {[llength $chain] == 0} {
+    return 0.0
+  }
+  set first [[lindex $chain 0] findITerm A]
+  set sum 0.0
+  foreach corner $::level_corners {
+    set sum [expr {$sum + [pin_arrival [$cell findITerm A] $corner] - [pin_arrival $first $corner]}]
+  }
+  return [expr {$sum / [llength $::level_corners]}]
+}
+
+# ECO rounds on the routed cluster
+# A round takes a snapshot of every cell, locks the placed ones so that only new cells move, edits,
+# legalises the new and resized cells, and routes again the nets whose pins changed or moved.
+proc eco_snapshot {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $before
+}
+
+proc eco_lock {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_routing_layers -signal M2-M8 -clock M5-M7
+  set_global_routing_layer_adjustment M2-M7 0.15
+  set_global_routing_layer_adjustment M8 1.0
+  global_route -start_incremental
+}
+
+proc eco_legalize {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells"
+  if {[llength $changed] > 0} {
+    # A resized cell was locked with the rest, and it is the one that must make room.
+    foreach name $changed {
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    set_placement_padding -instances [get_cells [lmap name $changed {string map {\\ {}} $name}]] -left 1 -right 1
+    remove_fillers
+    detailed_placement
+    check_placement -verbose
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Nets of new and moved cells lose their wires, and are routed again. The router can find no access to
+# a pin beside a new cell on a net that kept its wires (DRT-1231): that net loses its wires too, and the
+# router starts over. The database is written once the routing is clean.
+proc eco_route {before reports} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports.congestion.rpt
+  global_connect
+
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  for {set round 1} {[dict size $touched] > 0} {incr round} {
+    set failed [catch {
+      tee -file $reports.router.log [list detailed_route -output_drc $reports.drc.rpt -droute_end_iter 64 -verbose 1]
+    }]
+    if {!$failed} {
+      break
+    }
+    set log [open $reports.router.log]
+    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name]
+    close $log
+    if {$round == 5 || !$found} {
+      utl::error FLW 1801 "detailed route failed, see $reports.router.log"
+    }
+    set inst [$block findInst [file dirname $pin_name]]
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    puts "eco: no access to $pin_name, [$net getName] routed again"
+    set_routing_layers -signal M2-M8 -clock M5-M7
+    global_route -start_incremental
+    odb::dbWire_destroy [$net getWire]
+    global_route -end_incremental -allow_congestion
+    set_routing_layers -signal M2-M7 -clock M5-M7
+  }
+  set violations [expr {[dict size $touched] > 0 ? [drt::detailed_route_num_drvs] : 0}]
+  puts "router violations: $violations"
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "unrouted nets: $unrouted"
+  if {$violations > 0 || $unrouted > 0} {
+    write_db $reports-failed.odb
+    utl::error FLW 1802 "routing after the eco is not clean, see $reports-failed.odb"
+  }
+  write_db $::env(STAGE_OUTPUT)
+}
+
+# The router's patches are lost once parasitics are extracted, so the database is written first.
+proc eco_extract {reports} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $reports.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $reports.spef
+  }
 }

@@ -212,11 +212,22 @@ foreach {group branch members} {1 2 {0 1 2 3} 5 4 {4 5 6 7}} {
   set driver [clock_cell clkregs_group_$group $clock_buffer {*}[at $group 8]]
   lappend register_branches $repeater
   clock_wire clknet_registers_branch_$group $repeater [list $driver]
+  # A region two channels from its driver is reached through a relay in the channel between. Its direct
+  # net of 230 um on M7 came out of detailed routing with 342.9 ps of slew at SS at the region buffer,
+  # against the limit of 320, and made the group's net twice as long as its neighbours'.
   set loads {}
   foreach region $members {
-    if {[dict exists $region_buffers $region]} {
-      lappend loads [dict get $region_buffers $region]
+    if {![dict exists $region_buffers $region]} {
+      continue
     }
+    set buffer [dict get $region_buffers $region]
+    if {abs($region - $group) >= 2} {
+      set relay_channel [expr {$region > $group ? $region - 1 : $region + 1}]
+      set relay [clock_cell clkregs_relay_$region $clock_buffer {*}[at $relay_channel 12]]
+      clock_wire clknet_registers_relay_$region $relay [list $buffer]
+      set buffer $relay
+    }
+    lappend loads $buffer
   }
   clock_wire clknet_registers_group_$group $driver $loads
 }

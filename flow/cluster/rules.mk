@@ -20,11 +20,12 @@ CLUSTER_CTS_SUM := $(call stamp,$(CLUSTER_BUILD)/4_cts.odb,$(CLUSTER_COMMON) flo
 CLUSTER_GRT_SUM := $(call stamp,$(CLUSTER_BUILD)/5_1_grt.odb,$(CLUSTER_COMMON) flow/cluster/global_route.tcl,$(CLUSTER_CTS_SUM))
 CLUSTER_ROUTE_SUM := $(call stamp,$(CLUSTER_BUILD)/5_2_route.odb,$(CLUSTER_COMMON) flow/cluster/detail_route.tcl,$(CLUSTER_GRT_SUM))
 CLUSTER_EXTRACT_SUM := $(call stamp,$(CLUSTER_BUILD)/5_2_route.spef,$(CLUSTER_COMMON) flow/cluster/extract.tcl,$(CLUSTER_ROUTE_SUM))
-CLUSTER_HOLD_SUM := $(call stamp,$(CLUSTER_BUILD)/5_3_hold.odb,$(CLUSTER_COMMON) flow/cluster/eco_hold.tcl $(CLUSTER_TIMING),$(CLUSTER_EXTRACT_SUM))
+CLUSTER_LEVEL_SUM := $(call stamp,$(CLUSTER_BUILD)/5_3_level.odb,$(CLUSTER_COMMON) flow/cluster/level.tcl $(CLUSTER_TIMING),$(CLUSTER_EXTRACT_SUM))
+CLUSTER_HOLD_SUM := $(call stamp,$(CLUSTER_BUILD)/5_4_hold.odb,$(CLUSTER_COMMON) flow/cluster/eco_hold.tcl $(CLUSTER_TIMING),$(CLUSTER_LEVEL_SUM))
 CLUSTER_FINAL_SUM := $(call stamp,$(CLUSTER_BUILD)/final.odb,$(CLUSTER_COMMON) flow/cluster/final.tcl,$(CLUSTER_HOLD_SUM))
 CLUSTER_GDS_SUM := $(call stamp,$(CLUSTER_BUILD)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(PARTITION_GDS),$(CLUSTER_FINAL_SUM) $(shell klayout -v))
 
-.PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-hold cluster-final cluster-gds
+.PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-level cluster-hold cluster-final cluster-gds
 
 cluster-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/2_pdn.odb
@@ -32,7 +33,8 @@ cluster-place: $(CLUSTER_BUILD)/3_place.odb
 cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
 cluster-route: $(CLUSTER_BUILD)/5_2_route.odb
-cluster-hold: $(CLUSTER_BUILD)/5_3_hold.odb
+cluster-level: $(CLUSTER_BUILD)/5_3_level.odb
+cluster-hold: $(CLUSTER_BUILD)/5_4_hold.odb
 cluster-final: $(CLUSTER_BUILD)/final.odb
 cluster-gds: $(CLUSTER_BUILD)/final.gds
 
@@ -79,16 +81,21 @@ $(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/5_2_route.odb.sha256 | $(CLUSTE
 	$(call cluster_stage,$(CLUSTER_BUILD)/5_1_grt.odb,flow/cluster/detail_route.tcl)
 	grep -E "^(router violations|antenna violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_2_route.log
 
-# a hold round on the routed cluster's extraction
+# the routed cluster's extraction
 $(CLUSTER_BUILD)/5_2_route.spef: $(CLUSTER_BUILD)/5_2_route.spef.sha256 | $(CLUSTER_BUILD)/5_2_route.odb
 	$(call cluster_stage,$(CLUSTER_BUILD)/5_2_route.odb,flow/cluster/extract.tcl)
 
-$(CLUSTER_BUILD)/5_3_hold.odb: $(CLUSTER_BUILD)/5_3_hold.odb.sha256 | $(CLUSTER_BUILD)/5_2_route.spef
-	$(call cluster_stage,$(CLUSTER_BUILD)/5_2_route.odb,flow/cluster/eco_hold.tcl)
-	grep -E "^((before|after) eco|(SS|FF) setup|eco:|router violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_3_hold.log
+# the clock tree levelled on that extraction
+$(CLUSTER_BUILD)/5_3_level.odb: $(CLUSTER_BUILD)/5_3_level.odb.sha256 | $(CLUSTER_BUILD)/5_2_route.spef
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_2_route.odb,flow/cluster/level.tcl)
+	grep -E "^((before|after) levelling|(SS|FF) setup|clock (latency|levelling)|eco:|router violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_3_level.log
 
-$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.odb.sha256 | $(CLUSTER_BUILD)/5_3_hold.odb
-	$(call cluster_stage,$(CLUSTER_BUILD)/5_3_hold.odb,flow/cluster/final.tcl)
+$(CLUSTER_BUILD)/5_4_hold.odb: $(CLUSTER_BUILD)/5_4_hold.odb.sha256 | $(CLUSTER_BUILD)/5_3_level.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_3_level.odb,flow/cluster/eco_hold.tcl)
+	grep -E "^((before|after) eco|(SS|FF) setup|eco:|router violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_4_hold.log
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.odb.sha256 | $(CLUSTER_BUILD)/5_4_hold.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_4_hold.odb,flow/cluster/final.tcl)
 	grep -E "^((SS|FF) setup|clock latency|final:)" $(CLUSTER_LOG_DIR)/final.log
 
 # The partition's GDS is merged in for its cell. The .lyt finds its LEFs from the DEF's folder.
