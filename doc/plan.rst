@@ -224,7 +224,7 @@ and M5 tracks, so the column's pitch is a multiple of 2.16 um, which leaves
 channels of 11.88 um beside a 104.76 um partition (the specification allows
 12 um). The partition's M6 pins are then 16 nm off the cluster's M6 tracks.
 The west and east edges of every partition lie 6 um inside the core edges,
-in strips that hold only the port buffers, each on the row at its port's
+in strips that hold the port buffers, each on the row at its port's
 height. Each ingress and egress port stands at the height and on the layer of
 the partition pin that it feeds, so every bit runs straight through its
 strip. A 40 um strip along the north edge holds the AHB-Lite slave, the
@@ -238,6 +238,16 @@ than one partition in a cycle.
 The global router counts the top routing layer as blocked over a block that
 obstructs the layer below it, so the cluster names M8 as its top layer with
 no capacity. M7 then stays open over the partitions and no signal reaches M8.
+
+The scan chains that pass through the partitions run from the north edge to
+partitions as far as the south end, and the configuration chain reaches
+partition 0 from the north strip. Under the transition limit of the
+constraints, repair on the global routes puts repeaters on those nets in the
+strips and channels. A repeater in the first site of a strip row lies
+0.65 um from the partition's edge, and the router can reach its pin only
+with a wire end inside the partition's obstruction. The route stage
+therefore moves the cells of a net that is left with a violation 2 um clear
+of the partition before it routes that net again.
 
 Clocking
 --------

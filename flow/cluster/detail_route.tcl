@@ -33,6 +33,68 @@ proc violating_nets {report} {
   return [dict values $nets]
 }
 
+# cells beside a partition
+# A cell in the first site of a strip row lies 0.65 um from the partition's edge, and the router can reach
+# its pin only with a wire whose end enters the partition's obstruction. Two long-wire buffers there kept
+# a short each on M6 through two fresh reroutes. Cells of a violating net that lie within 2 um of a
+# partition move 2 um clear of it before the reroute, and their other nets lose their wires too.
+proc move_clear_of_partitions {nets margin} {
+  set block [ord::get_db_block]
+  set partitions [lmap inst [partitions] {$inst getBBox}]
+  set margin [dbu $margin]
+  set moved {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $moved [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      foreach partition $partitions {
+        if {[$box yMax] <= [$partition yMin] || [$box yMin] >= [$partition yMax]} {
+          continue
+        }
+        if {[$box xMin] >= [$partition xMax] && [$box xMin] - [$partition xMax] < $margin} {
+          set x [expr {[$partition xMax] + $margin}]
+        } elseif {[$box xMax] <= [$partition xMin] && [$partition xMin] - [$box xMax] < $margin} {
+          set x [expr {[$partition xMin] - $margin - [$box dx]}]
+        } else {
+          continue
+        }
+        $inst setLocation $x $y
+        dict set moved [$inst getName] $inst
+      }
+    }
+  }
+  if {[dict size $moved] == 0} {
+    return {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  set touched {}
+  foreach inst [dict values $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "cells moved clear of the partitions: [join [dict keys $moved] {, }]"
+  return [dict values $touched]
+}
+
 for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   set nets [violating_nets $reports.drc.rpt]
   if {[llength $nets] == 0} {
@@ -43,6 +105,14 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   set_global_routing_layer_adjustment M2-M7 0.15
   set_global_routing_layer_adjustment M8 1.0
   global_route -start_incremental
+  foreach net [move_clear_of_partitions $nets 2.0] {
+    dict set nets_by_name [$net getName] $net
+  }
+  foreach net $nets {
+    dict set nets_by_name [$net getName] $net
+  }
+  set nets [dict values $nets_by_name]
+  unset nets_by_name
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
