@@ -18,6 +18,10 @@ puts "router violations: $violations"
 # nets left with violations
 # The router's last iterations can leave a short against a partition's edge on a net that it could have
 # taken another way. Such nets lose their wires and are routed again on fresh guides, at most twice.
+# A short against a partition can stay where the named net no longer runs: in the first route with the
+# transition limit, two shorts on M6 at partition 2's and partition 4's east edge stayed in place, between
+# two of the partition's M6 pins, after their named nets had been rerouted on M2 and M3. The nets of
+# the partition's pins within 1 um of such a short are therefore routed again too.
 proc violating_nets {report} {
   set nets {}
   set file [open $report]
@@ -33,11 +37,45 @@ proc violating_nets {report} {
   return [dict values $nets]
 }
 
+proc partition_nets_near_violations {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  # each violation: its sources, then its box
+  foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $sources] {
+      set inst [$block findInst [string map {\\ {}} $name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+      }
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set box [$iterm getBBox]
+        if {[microns [$box xMax]] >= $x1 - 1 && [microns [$box xMin]] <= $x2 + 1 &&
+            [microns [$box yMax]] >= $y1 - 1 && [microns [$box yMin]] <= $y2 + 1} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # cells beside a partition
-# A cell in the first site of a strip row lies 0.65 um from the partition's edge, and the router can reach
-# its pin only with a wire whose end enters the partition's obstruction. Two long-wire buffers there kept
-# a short each on M6 through two fresh reroutes. Cells of a violating net that lie within 2 um of a
-# partition move 2 um clear of it before the reroute, and their other nets lose their wires too.
+# A cell in the first site of a strip row lies 0.65 um from the partition's edge, where the router reaches
+# its pin with wire ends close to the partition's obstruction. The two shorts above lay beside two
+# long-wire buffers in such sites. Cells of a violating net that lie within 2 um of a partition move 2 um
+# clear of it before the reroute, and their other nets lose their wires too; in that first route this
+# alone did not clear the shorts.
 proc move_clear_of_partitions {nets margin} {
   set block [ord::get_db_block]
   set partitions [lmap inst [partitions] {$inst getBBox}]
@@ -55,9 +93,9 @@ proc move_clear_of_partitions {nets margin} {
         if {[$box yMax] <= [$partition yMin] || [$box yMin] >= [$partition yMax]} {
           continue
         }
-        if {[$box xMin] >= [$partition xMax] && [$box xMin] - [$partition xMax] < $margin} {
+        if {[$box xMin] >= [$partition xMax] && [$box xMin] - [$partition xMax] < $margin - 10} {
           set x [expr {[$partition xMax] + $margin}]
-        } elseif {[$box xMax] <= [$partition xMin] && [$partition xMin] - [$box xMax] < $margin} {
+        } elseif {[$box xMax] <= [$partition xMin] && [$partition xMin] - [$box xMax] < $margin - 10} {
           set x [expr {[$partition xMin] - $margin - [$box dx]}]
         } else {
           continue
@@ -105,14 +143,12 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   set_global_routing_layer_adjustment M2-M7 0.15
   set_global_routing_layer_adjustment M8 1.0
   global_route -start_incremental
-  foreach net [move_clear_of_partitions $nets 2.0] {
-    dict set nets_by_name [$net getName] $net
-  }
-  foreach net $nets {
+  foreach net [concat [move_clear_of_partitions $nets 2.0] $nets [partition_nets_near_violations $reports.drc.rpt]] {
     dict set nets_by_name [$net getName] $net
   }
   set nets [dict values $nets_by_name]
   unset nets_by_name
+  puts "reroute $round: [llength $nets] nets lose their wires"
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
