@@ -228,3 +228,13 @@ own lines, the diagnosis and what followed.
      - 0
      - 0
      - 49,534 cells, 139 touched
+   * - :doc:`cluster-route-4`
+     - e4c6cee to global route, 382a43a for detailed route; partition views of partition-eco-2
+     - cluster
+     - global route with the transition limit; detailed route stopped on 2 shorts at partition edges
+     - +23.2 (flow, global route)
+     - 0
+     - -22.2 (FF, flow)
+     - 0
+     - 2 shorts (router)
+     - 27,248 cells

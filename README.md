@@ -13,12 +13,13 @@ The partition `pcv_partition` is signed off at both revisions. At revision A, `s
 - **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.5%, and 28 of 30 and 19 of 20 (sign-off of cluster-route-3). CI runs coverage at both levels.
 - **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Both rounds also time `in_valid` against 60% of the period and a hold band of 40 ps (`constraints/partition_eco.sdc`), which took its setup time in the views from 173.7 to 71.2 ps at SS. Sign-off passes every check in both modes and at SS, TT and FF (setup +1.4 ps at SS, hold +2.3 ps at FF, port skew 44.0 ps, IR drop 0.355%, DRC and LVS clean). Revision B passes with setup +3.2 ps at SS, hold +2.3 ps at FF and an IR drop of 0.365%.
 - **Cluster, revision A.** Run [cluster-route-3](runs/cluster-route-3.rst) rebuilt the cluster on the partition views of partition-eco-2 with `make cluster-gds`: clean detailed route, a hold round on the routed cluster's extraction, final stage and GDS. Its crossing branches of the partition tree now cross each partition straight on M7 in the pin's column, and every stage reads its constraints after its parasitics. Sign-off of that layout passes setup at every corner (+13.6 ps at SS), routing, IR drop (1.93% VDD, 1.95% VSS), clocks (port skew 19.9 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals (522.45 Gb/s) and LVS. It fails hold at FF by 11.0 ps on 8 endpoints (worst `scan_in[167]` into a counter scan flop) and electrical (one clock buffer input at 342.9 ps of slew against 320, one port buffer at 186.5 fF against 184.3). DRC was not run on this layout. Each miss stands in `signoff/pending`. The sign-off ran in parts with `--only` (logic, timing and layout with `--record`; function and project; LVS; bench, slack and goals together, since goals need the period that the timing group measures).
+- **Cluster, revision A, next layout.** Run [cluster-route-4](runs/cluster-route-4.rst) rebuilt the cluster with three changes: the constraints now limit transitions to 320 ps on every pin (on cluster-route-3's extraction 101 partition scan inputs and 10 `cfg_data` pins lay over it, up to 4.9 ns, unseen because the partition views carry no limit), the far register regions get a relay, and a new stage levels the clock tree on the routed cluster's extraction before the hold round. Global route passed (+23.2 ps at SS in the flow, no overflow, registers within 33.2 ps at FF), but detailed route stopped on two M6 shorts at partition edges, which two reroutes, with the nets' buffers moved clear of the partitions, did not remove. No routed database, hold round or sign-off exists for it. The levelling stage, tried on cluster-route-3's routed database, brought the registers from 113.8 to 40.5 ps apart at FF and the partition pins from 49.0 to 15.2 ps.
 - **Cluster, revision B.** The ECO scripts (`eco/cluster_b.tcl`, `eco/cluster_rules.mk`, `signoff/pcv_cluster_b.toml`) exist, but their first round stopped before routing on the final database of cluster-route-2 (run [cluster-b-eco-1](runs/cluster-b-eco-1.rst)), and they were not run on cluster-route-3. No revision B cluster database, GDS or sign-off exists.
 - **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-3 every chain passed (64,951 flops, longest 389), and the damaged description failed on chains 160 and 161 as it must. `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. On cluster-route-3 it passes at SS in both modes (setup +3.8 ps in func) and fails hold at FF: -34.4 ps in func (`scan_in[167]` into a counter scan flop; the ingress inputs at -23.6 ps, `in_valid[4]` into partition 4) and -9.3 ps in shift. `make signoff` runs both levels' sign-off and these checks.
 
-Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231; on partition-eco-2 a single hold buffer of revision B's hold round cost such a reroute, which ended with 44 violations, so revision B adds hold buffers only below 3 ps of flow slack. The partition's ECO constraint on `in_valid` (a hold band of 40 ps) moved its view's hold time by 14 ps only, and flat timing still reads hold into the partitions about 20 ps worse than their views. The cluster's DRC was not run on the layout of cluster-route-3. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
+Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231; on partition-eco-2 a single hold buffer of revision B's hold round cost such a reroute, which ended with 44 violations, so revision B adds hold buffers only below 3 ps of flow slack. The partition's ECO constraint on `in_valid` (a hold band of 40 ps) moved its view's hold time by 14 ps only, and flat timing still reads hold into the partitions about 20 ps worse than their views. The cluster's DRC was not run on the layout of cluster-route-3. The partition's timing views carry no transition limit and time their pins with scalar checks, so the cluster's constraints set the cells' 320 ps on every pin. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
 
-The cluster's remaining misses after cluster-route-3: the hold round on the routes left 8 endpoints short at FF (worst a top scan input into a counter scan flop), since repair stopped with RSZ-0064 and its delay-cell step, which takes pins with more than 50 ps of setup at SS, found no more; the extraction reads the clock tree 50 to 70 ps later and about twice as uneven as the global routes (registers within 113.8 ps at FF, partition pins within 49.0 ps), so the levelling on the global routes does not hold on the layout; and flat timing reads hold into the partitions about 20 ps worse than their views, since the views carry no derates, more than the flow's band of 8 ps covers. Revision B's partition has 7.8 ps of setup margin in the flow at 943 ps, and its throughput goal is the exact 542.72 Gb/s of 512 bits at 1.06 GHz, which the specification rounds to 543 (543 would need 942.9 ps).
+The cluster's remaining misses after cluster-route-3: the hold round on the routes left 8 endpoints short at FF (worst a top scan input into a counter scan flop), since repair stopped with RSZ-0064 and its delay-cell step, which takes pins with more than 50 ps of setup at SS, found no more; the extraction reads the clock tree 50 to 70 ps later and about twice as uneven as the global routes (registers within 113.8 ps at FF, partition pins within 49.0 ps), so the levelling on the global routes does not hold on the layout (the new levelling stage on the extraction is meant for this, and has run only on that database in a scratch folder); and flat timing reads hold about 23 ps worse than sign-off even on top-only paths, because its port reference lies that much earlier at FF (703.6 against 726.9 ps for `scan_in[167]`): in the flat netlist the constraints' mean arrival takes in the partitions' own registers too, and why that mean is earlier was not measured. Under the transition limit that the constraints now set, that layout would also fail electrical on 111 partition pins. The route of cluster-route-4 stopped on two shorts between a partition's M6 egress pins, which persisted after their named nets were rerouted away from the edge; the route stage now also reroutes the nets of the partition pins beside such a short, which is untried at the time of writing. Revision B's partition has 7.8 ps of setup margin in the flow at 943 ps, and its throughput goal is the exact 542.72 Gb/s of 512 bits at 1.06 GHz, which the specification rounds to 543 (543 would need 942.9 ps).
 
 Memory timing at every corner is an estimate: the SRAMs have typical views only, and their arcs are scaled by the ratios measured on ASAP7's own cells ([doc/plan.rst](doc/plan.rst), Budgets). `write_timing_model` in the installed OpenROAD leaves out every derate, so the partition's hand-off views carry no OCV.
 
