@@ -85,8 +85,12 @@ lies inside the partition's M6 obstruction, between two of its M6 egress
 pins (``out_data[221]`` and ``out_data[223]`` of partition 2), where the
 written routes of net19084 no longer had any shape. The route stage now also
 gives the nets of a partition's pins within 1 um of such a short fresh
-routes; that reroute was being tried on this run's failed database when this
-record was written, and its result is not known here.
+routes, and moves their cells beside a partition too (53edf4f and the commit
+after it). That round, run alone at 14 threads in a scratch folder on this
+run's failed database, rerouted 26 nets (the two named ones and 24 egress
+nets of partitions 2 and 4), moved the 24 egress port buffers 2 um east, and
+ended with no violation after 33 min (another route shared the cores for
+most of it). The route stage itself was not run again with it.
 
 Levelling on the extraction, tried on cluster-route-3
 -----------------------------------------------------
@@ -126,8 +130,10 @@ buffer's step (18 ps) was short of the measured 19.5 ps.
 Open
 ----
 
-* A clean detailed route with the transition limit, then the levelling
-  stage, the hold round, final, GDS and sign-off of the cluster.
+* The route stage with the partition pin nets in its reroute, then the
+  levelling stage, the hold round, final, GDS and sign-off of the cluster.
+  A third attempt of the route stage was stopped during its main route so
+  that the scratch reroute had the cores.
 * Flat timing's worst hold misses on cluster-route-3 are top-only paths
   whose port reference lay 23 ps before sign-off's at FF (703.6 against
   726.9 ps for ``scan_in[167]``). In the flat netlist the constraints' mean

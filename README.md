@@ -19,7 +19,7 @@ The partition `pcv_partition` is signed off at both revisions. At revision A, `s
 
 Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231; on partition-eco-2 a single hold buffer of revision B's hold round cost such a reroute, which ended with 44 violations, so revision B adds hold buffers only below 3 ps of flow slack. The partition's ECO constraint on `in_valid` (a hold band of 40 ps) moved its view's hold time by 14 ps only, and flat timing still reads hold into the partitions about 20 ps worse than their views. The cluster's DRC was not run on the layout of cluster-route-3. The partition's timing views carry no transition limit and time their pins with scalar checks, so the cluster's constraints set the cells' 320 ps on every pin. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
 
-The cluster's remaining misses after cluster-route-3: the hold round on the routes left 8 endpoints short at FF (worst a top scan input into a counter scan flop), since repair stopped with RSZ-0064 and its delay-cell step, which takes pins with more than 50 ps of setup at SS, found no more; the extraction reads the clock tree 50 to 70 ps later and about twice as uneven as the global routes (registers within 113.8 ps at FF, partition pins within 49.0 ps), so the levelling on the global routes does not hold on the layout (the new levelling stage on the extraction is meant for this, and has run only on that database in a scratch folder); and flat timing reads hold about 23 ps worse than sign-off even on top-only paths, because its port reference lies that much earlier at FF (703.6 against 726.9 ps for `scan_in[167]`): in the flat netlist the constraints' mean arrival takes in the partitions' own registers too, and why that mean is earlier was not measured. Under the transition limit that the constraints now set, that layout would also fail electrical on 111 partition pins. The route of cluster-route-4 stopped on two shorts between a partition's M6 egress pins, which persisted after their named nets were rerouted away from the edge; the route stage now also reroutes the nets of the partition pins beside such a short, which is untried at the time of writing. Revision B's partition has 7.8 ps of setup margin in the flow at 943 ps, and its throughput goal is the exact 542.72 Gb/s of 512 bits at 1.06 GHz, which the specification rounds to 543 (543 would need 942.9 ps).
+The cluster's remaining misses after cluster-route-3: the hold round on the routes left 8 endpoints short at FF (worst a top scan input into a counter scan flop), since repair stopped with RSZ-0064 and its delay-cell step, which takes pins with more than 50 ps of setup at SS, found no more; the extraction reads the clock tree 50 to 70 ps later and about twice as uneven as the global routes (registers within 113.8 ps at FF, partition pins within 49.0 ps), so the levelling on the global routes does not hold on the layout (the new levelling stage on the extraction is meant for this, and has run only on that database in a scratch folder); and flat timing reads hold about 23 ps worse than sign-off even on top-only paths, because its port reference lies that much earlier at FF (703.6 against 726.9 ps for `scan_in[167]`): in the flat netlist the constraints' mean arrival takes in the partitions' own registers too, and why that mean is earlier was not measured. Under the transition limit that the constraints now set, that layout would also fail electrical on 111 partition pins. The route of cluster-route-4 stopped on two shorts between a partition's M6 egress pins, which persisted after their named nets were rerouted away from the edge; the route stage now also reroutes the nets of the partition pins beside such a short and moves their cells clear of the partition, and that round alone, run on the failed database in a scratch folder, left no violation; the route stage itself has not run again with it. Revision B's partition has 7.8 ps of setup margin in the flow at 943 ps, and its throughput goal is the exact 542.72 Gb/s of 512 bits at 1.06 GHz, which the specification rounds to 543 (543 would need 942.9 ps).
 
 Memory timing at every corner is an estimate: the SRAMs have typical views only, and their arcs are scaled by the ratios measured on ASAP7's own cells ([doc/plan.rst](doc/plan.rst), Budgets). `write_timing_model` in the installed OpenROAD leaves out every derate, so the partition's hand-off views carry no OCV.
 
