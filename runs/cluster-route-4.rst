@@ -92,6 +92,58 @@ nets of partitions 2 and 4), moved the 24 egress port buffers 2 um east, and
 ended with no violation after 33 min (another route shared the cores for
 most of it). The route stage itself was not run again with it.
 
+This run's layout on its extraction
+-----------------------------------
+
+The scratch reroute's database was extracted with ``flow/cluster/extract.tcl``
+and given to ``flow/cluster/level.tcl`` in another scratch folder (14
+threads). Before the levelling, on the extraction::
+
+    SS setup: wns 5.2 ps, tns 0.0 ps; hold: wns -11.7 ps, tns -61.7 ps
+    FF setup: wns 222.0 ps, tns 0.0 ps; hold: wns -53.4 ps, tns -10977.4 ps
+    clock latency core_clk SS: registers min 989.9, max 1098.2, mean 1062.4 ps, skew 108.2 ps over 2535 pins
+    clock latency core_clk FF: registers min 630.6, max 737.8, mean 698.6 ps, skew 107.2 ps over 2535 pins
+    clock latency partition pins SS: min 728.5, max 759.7 ps, skew 31.2 ps
+    clock latency partition pins FF: min 485.1, max 503.4 ps, skew 18.3 ps
+    clock levelling on the extraction: 32 points, 810.8 to 910.5 ps
+    clock levelling on the extraction: 78 delay buffers of 19.5 ps, 902.2 to 922.3 ps expected
+
+So the relays and the levelling at both corners on the global routes did not
+keep the registers together on the extraction (107.2 ps at FF, against
+33.2 ps on the global routes); the levelling stage remains needed. Setup at
+SS is down to +5.2 ps on the extraction, against +23.2 ps in the flow on the
+global routes.
+
+The stage put 78 delay buffers ahead of the early points, legalised them,
+routed 105 nets again with no violation and no unrouted net (24.6 min of
+detailed route, part of it beside a CI run), and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - On the extraction
+     - Before
+     - After
+   * - registers' spread, SS / FF
+     - 108.2 / 107.2 ps
+     - 50.0 / 61.1 ps
+   * - partition pins' spread, SS / FF
+     - 31.2 / 18.3 ps
+     - 21.9 / 15.9 ps
+   * - partitions' own registers against the top's mean, FF
+     -
+     - -10.5 to +5.4 ps
+   * - setup WNS at SS
+     - +5.2 ps
+     - +15.2 ps
+   * - hold WNS / TNS at FF, before the hold round
+     - -53.4 / -10,977.4 ps
+     - -33.5 / -191.0 ps
+
+The registers came out wider than the 20 ps that the stage expected, so a
+second pass on the new extraction, or chains measured per point, is the next
+step. The hold round and the later stages were not run on this database.
+
 Levelling on the extraction, tried on cluster-route-3
 -----------------------------------------------------
 
