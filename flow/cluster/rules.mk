@@ -18,7 +18,7 @@ CLUSTER_PDN_SUM := $(call stamp,$(CLUSTER_BUILD)/2_pdn.odb,$(CLUSTER_COMMON) flo
 CLUSTER_PLACE_SUM := $(call stamp,$(CLUSTER_BUILD)/3_place.odb,$(CLUSTER_COMMON) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl $(CLUSTER_TIMING) $(PARTITION_LIBS),$(CLUSTER_PDN_SUM))
 CLUSTER_CTS_SUM := $(call stamp,$(CLUSTER_BUILD)/4_cts.odb,$(CLUSTER_COMMON) flow/cluster/cts.tcl,$(CLUSTER_PLACE_SUM))
 CLUSTER_GRT_SUM := $(call stamp,$(CLUSTER_BUILD)/5_1_grt.odb,$(CLUSTER_COMMON) flow/cluster/global_route.tcl,$(CLUSTER_CTS_SUM))
-CLUSTER_ROUTE_SUM := $(call stamp,$(CLUSTER_BUILD)/5_2_route.odb,$(CLUSTER_COMMON) flow/cluster/detail_route.tcl,$(CLUSTER_GRT_SUM))
+CLUSTER_ROUTE_SUM := $(call stamp,$(CLUSTER_BUILD)/5_2_route.odb,$(CLUSTER_COMMON) flow/cluster/detail_route.tcl flow/cluster/reroute.tcl,$(CLUSTER_GRT_SUM))
 CLUSTER_EXTRACT_SUM := $(call stamp,$(CLUSTER_BUILD)/5_2_route.spef,$(CLUSTER_COMMON) flow/cluster/extract.tcl,$(CLUSTER_ROUTE_SUM))
 CLUSTER_LEVEL_SUM := $(call stamp,$(CLUSTER_BUILD)/5_3_level.odb,$(CLUSTER_COMMON) flow/cluster/level.tcl $(CLUSTER_TIMING),$(CLUSTER_EXTRACT_SUM))
 CLUSTER_HOLD_SUM := $(call stamp,$(CLUSTER_BUILD)/5_4_hold.odb,$(CLUSTER_COMMON) flow/cluster/eco_hold.tcl $(CLUSTER_TIMING),$(CLUSTER_LEVEL_SUM))
@@ -77,9 +77,32 @@ $(CLUSTER_BUILD)/5_1_grt.odb: $(CLUSTER_BUILD)/5_1_grt.odb.sha256 | $(CLUSTER_BU
 	$(call cluster_stage,$(CLUSTER_BUILD)/4_cts.odb,flow/cluster/global_route.tcl)
 	grep -E "^((before|after) (repair|levelling)|(SS|FF) setup|clock (latency|levelling)|placed:|Total +[0-9])" $(CLUSTER_LOG_DIR)/5_1_grt.log
 
+# Where the route stage ends unclean (FLW-1601), up to two reroute rounds follow, each in a session of its
+# own on the database that the one before wrote on failing.
 $(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/5_2_route.odb.sha256 | $(CLUSTER_BUILD)/5_1_grt.odb
-	$(call cluster_stage,$(CLUSTER_BUILD)/5_1_grt.odb,flow/cluster/detail_route.tcl)
-	grep -E "^(router violations|antenna violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_2_route.log
+	mkdir -p $(CLUSTER_LOG_DIR)
+	start=$$SECONDS
+	failed=$(CLUSTER_BUILD)/5_2_route-failed.odb
+	rm -f $$failed
+	log=$(CLUSTER_LOG_DIR)/5_2_route.log
+	STAGE_INPUT=$(CLUSTER_BUILD)/5_1_grt.odb STAGE_OUTPUT=$@ FLOW_VARS=$(CLUSTER_VARS) CLUSTER_SDC=$(CLUSTER_FLOW_SDC) \
+	  PARTITION_VIEWS=$(PARTITION_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/detail_route.tcl > $$log 2>&1 \
+	  || { grep -q 'ERROR FLW-1601' $$log && test -f $$failed; } || { tail -20 $$log; rm -f $@; exit 1; }
+	for round in 1 2; do
+	  test -f $$failed || break
+	  grep -E "^(router violations|antenna violations|unrouted nets)" $$log
+	  mv $$failed $(CLUSTER_BUILD)/5_2_route-unclean.odb
+	  log=$(CLUSTER_LOG_DIR)/5_2_route_reroute_$$round.log
+	  STAGE_INPUT=$(CLUSTER_BUILD)/5_2_route-unclean.odb STAGE_OUTPUT=$@ ROUTE_DRC=$(CLUSTER_BUILD)/5_2_route.drc.rpt \
+	    FLOW_VARS=$(CLUSTER_VARS) CLUSTER_SDC=$(CLUSTER_FLOW_SDC) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    $(CLUSTER_OPENROAD) flow/cluster/reroute.tcl > $$log 2>&1 \
+	    || { grep -q 'ERROR FLW-1613' $$log && test -f $$failed; } || { tail -20 $$log; rm -f $@; exit 1; }
+	done
+	test -f $@ || { echo "route not clean after two reroute rounds, see $$failed" >&2; exit 1; }
+	$(call check_log,$$log) || { rm -f $@; exit 1; }
+	rm -f $(CLUSTER_BUILD)/5_2_route-unclean.odb
+	echo "5_2_route $$((SECONDS - start)) s" >> $(CLUSTER_LOG_DIR)/runtime.log
+	grep -E "^(router violations|antenna violations|unrouted nets)" $$log
 
 # the routed cluster's extraction
 $(CLUSTER_BUILD)/5_2_route.spef: $(CLUSTER_BUILD)/5_2_route.spef.sha256 | $(CLUSTER_BUILD)/5_2_route.odb
