@@ -22,7 +22,8 @@ CLUSTER_ROUTE_SUM := $(call stamp,$(CLUSTER_BUILD)/5_2_route.odb,$(CLUSTER_COMMO
 CLUSTER_EXTRACT_SUM := $(call stamp,$(CLUSTER_BUILD)/5_2_route.spef,$(CLUSTER_COMMON) flow/cluster/extract.tcl,$(CLUSTER_ROUTE_SUM))
 CLUSTER_LEVEL_SUM := $(call stamp,$(CLUSTER_BUILD)/5_3_level.odb,$(CLUSTER_COMMON) flow/cluster/level.tcl $(CLUSTER_TIMING),$(CLUSTER_EXTRACT_SUM))
 CLUSTER_HOLD_SUM := $(call stamp,$(CLUSTER_BUILD)/5_4_hold.odb,$(CLUSTER_COMMON) flow/cluster/eco_hold.tcl $(CLUSTER_TIMING),$(CLUSTER_LEVEL_SUM))
-CLUSTER_FINAL_SUM := $(call stamp,$(CLUSTER_BUILD)/final.odb,$(CLUSTER_COMMON) flow/cluster/final.tcl,$(CLUSTER_HOLD_SUM))
+CLUSTER_HOLD2_SUM := $(call stamp,$(CLUSTER_BUILD)/5_5_hold.odb,$(CLUSTER_COMMON) flow/cluster/eco_hold.tcl $(CLUSTER_TIMING),$(CLUSTER_HOLD_SUM))
+CLUSTER_FINAL_SUM := $(call stamp,$(CLUSTER_BUILD)/final.odb,$(CLUSTER_COMMON) flow/cluster/final.tcl,$(CLUSTER_HOLD2_SUM))
 CLUSTER_GDS_SUM := $(call stamp,$(CLUSTER_BUILD)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(PARTITION_GDS),$(CLUSTER_FINAL_SUM) $(shell klayout -v))
 
 .PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-level cluster-hold cluster-final cluster-gds
@@ -34,7 +35,7 @@ cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
 cluster-route: $(CLUSTER_BUILD)/5_2_route.odb
 cluster-level: $(CLUSTER_BUILD)/5_3_level.odb
-cluster-hold: $(CLUSTER_BUILD)/5_4_hold.odb
+cluster-hold: $(CLUSTER_BUILD)/5_5_hold.odb
 cluster-final: $(CLUSTER_BUILD)/final.odb
 cluster-gds: $(CLUSTER_BUILD)/final.gds
 
@@ -117,8 +118,15 @@ $(CLUSTER_BUILD)/5_4_hold.odb: $(CLUSTER_BUILD)/5_4_hold.odb.sha256 | $(CLUSTER_
 	$(call cluster_stage,$(CLUSTER_BUILD)/5_3_level.odb,flow/cluster/eco_hold.tcl)
 	grep -E "^((before|after) eco|(SS|FF) setup|eco:|router violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_4_hold.log
 
-$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.odb.sha256 | $(CLUSTER_BUILD)/5_4_hold.odb
-	$(call cluster_stage,$(CLUSTER_BUILD)/5_4_hold.odb,flow/cluster/final.tcl)
+# A second hold round on the first round's own extraction: the first round's repair, timed without
+# parasitics on the nets that it changed, left the top's first scan flops up to 9.7 ps short at FF once
+# extracted (run cluster-route-5).
+$(CLUSTER_BUILD)/5_5_hold.odb: $(CLUSTER_BUILD)/5_5_hold.odb.sha256 | $(CLUSTER_BUILD)/5_4_hold.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_4_hold.odb,flow/cluster/eco_hold.tcl)
+	grep -E "^((before|after) eco|(SS|FF) setup|eco:|router violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_5_hold.log
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.odb.sha256 | $(CLUSTER_BUILD)/5_5_hold.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_5_hold.odb,flow/cluster/final.tcl)
 	grep -E "^((SS|FF) setup|clock latency|final:)" $(CLUSTER_LOG_DIR)/final.log
 
 # The partition's GDS is merged in for its cell. The .lyt finds its LEFs from the DEF's folder.
