@@ -238,3 +238,13 @@ own lines, the diagnosis and what followed.
      - 0
      - 2 shorts (router)
      - 27,248 cells
+   * - :doc:`cluster-route-5`
+     - cluster-route-4's global route; c7c75a1 and 734a507 for detailed route, then the levelling, two hold rounds and final stage
+     - cluster
+     - routed clean after a reroute in its own session; sign-off fails hold at FF on 6 endpoints, electrical on 1 pin and clock-pin slew on 5
+     - +4.1 (SS, sign-off)
+     - 0
+     - -6.9 (FF, sign-off)
+     - 0
+     - 0 (router); DRC not run; LVS clean
+     - 27,411 cells

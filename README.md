@@ -13,7 +13,8 @@ The partition `pcv_partition` is signed off at both revisions. At revision A, `s
 - **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.5%, and 28 of 30 and 19 of 20 (sign-off of cluster-route-3). CI runs coverage at both levels.
 - **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Both rounds also time `in_valid` against 60% of the period and a hold band of 40 ps (`constraints/partition_eco.sdc`), which took its setup time in the views from 173.7 to 71.2 ps at SS. Sign-off passes every check in both modes and at SS, TT and FF (setup +1.4 ps at SS, hold +2.3 ps at FF, port skew 44.0 ps, IR drop 0.355%, DRC and LVS clean). Revision B passes with setup +3.2 ps at SS, hold +2.3 ps at FF and an IR drop of 0.365%.
 - **Cluster, revision A.** Run [cluster-route-3](runs/cluster-route-3.rst) rebuilt the cluster on the partition views of partition-eco-2 with `make cluster-gds`: clean detailed route, a hold round on the routed cluster's extraction, final stage and GDS. Its crossing branches of the partition tree now cross each partition straight on M7 in the pin's column, and every stage reads its constraints after its parasitics. Sign-off of that layout passes setup at every corner (+13.6 ps at SS), routing, IR drop (1.93% VDD, 1.95% VSS), clocks (port skew 19.9 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals (522.45 Gb/s) and LVS. It fails hold at FF by 11.0 ps on 8 endpoints (worst `scan_in[167]` into a counter scan flop) and electrical (one clock buffer input at 342.9 ps of slew against 320, one port buffer at 186.5 fF against 184.3). DRC was not run on this layout. Each miss stands in `signoff/pending`. The sign-off ran in parts with `--only` (logic, timing and layout with `--record`; function and project; LVS; bench, slack and goals together, since goals need the period that the timing group measures).
-- **Cluster, revision A, next layout.** Run [cluster-route-4](runs/cluster-route-4.rst) rebuilt the cluster with three changes: the constraints now limit transitions to 320 ps on every pin (on cluster-route-3's extraction 101 partition scan inputs and 10 `cfg_data` pins lay over it, up to 4.9 ns, unseen because the partition views carry no limit), the far register regions get a relay, and a new stage levels the clock tree on the routed cluster's extraction before the hold round. Global route passed (+23.2 ps at SS in the flow, no overflow, registers within 33.2 ps at FF), but detailed route stopped on two M6 shorts at partition edges, which two reroutes, with the nets' buffers moved clear of the partitions, did not remove. No routed database, hold round or sign-off exists for it. The levelling stage, tried on cluster-route-3's routed database, brought the registers from 113.8 to 40.5 ps apart at FF and the partition pins from 49.0 to 15.2 ps; on cluster-route-4's layout, rerouted clean in a scratch folder, it took the registers from 107.2 to 61.1 ps at FF and the hold TNS at FF before the hold round from -10,977 to -191 ps, with setup +15.2 ps at SS.
+- **Cluster, revision A, latest layout.** Run [cluster-route-5](runs/cluster-route-5.rst) took cluster-route-4's global route through detailed route, a reroute round in an OpenROAD session of its own (the two M6 shorts at partitions 2 and 4 had stayed through both reroutes in the route's own session, and cleared in a new one), the levelling stage on the routed extraction, two hold rounds, the final stage and GDS. Its sign-off passes setup at every corner (+4.1 ps at SS), routing, IR drop (1.93% VDD, 1.95% VSS), LVS, crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks and port skew (25.5 ps at FF). It fails hold at FF by 6.9 ps on 6 endpoints (the first flops of the top's scan chains, whose clock runs 24 ps after the mean at FF and 8 ps before it at SS, so a delay cell there costs 2.6 times its gain in SS setup), electrical on one signal pin (`place16145/A`, 349.4 ps against 320 at SS) and the clock-pin slew limit at TT on 5 register clock pins (68.4 ps against 60). DRC, flat timing and the cluster chains' scan shift were not run on this layout. The levelling stage brought the registers from 107.1 to 61.1 ps apart at FF and the partition pins to within 15.9 ps. The figures of cluster-route-3 below are those of the previous sign-off.
+- **Cluster, revision A, previous layout.** Run [cluster-route-4](runs/cluster-route-4.rst) stopped in detailed route on the two shorts that cluster-route-5 cleared.
 - **Cluster, revision B.** The ECO scripts (`eco/cluster_b.tcl`, `eco/cluster_rules.mk`, `signoff/pcv_cluster_b.toml`) exist, but their first round stopped before routing on the final database of cluster-route-2 (run [cluster-b-eco-1](runs/cluster-b-eco-1.rst)), and they were not run on cluster-route-3. No revision B cluster database, GDS or sign-off exists.
 - **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-3 every chain passed (64,951 flops, longest 389), and the damaged description failed on chains 160 and 161 as it must. `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. On cluster-route-3 it passes at SS in both modes (setup +3.8 ps in func) and fails hold at FF: -34.4 ps in func (`scan_in[167]` into a counter scan flop; the ingress inputs at -23.6 ps, `in_valid[4]` into partition 4) and -9.3 ps in shift. `make signoff` runs both levels' sign-off and these checks.
 
@@ -27,9 +28,9 @@ Memory timing at every corner is an estimate: the SRAMs have typical views only,
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, revision A | 980 ps at SS | partition: setup +1.4 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup +13.6 ps at SS at sign-off, every corner and mode, not signed off (hold, electrical) | partition-eco-2 (c630b0f), cluster-route-3 (f1ee35b) |
+| core clock, revision A | 980 ps at SS | partition: setup +1.4 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup +4.1 ps at SS at sign-off, every corner and mode, not signed off (hold, electrical, clocks) | partition-eco-2 (c630b0f), cluster-route-5 (734a507 and the commit after it) |
 | core clock, revision B | 943 ps at SS | partition: setup +3.2 ps at sign-off, SIGNOFF PASS, 139 cells swapped of 2,476 allowed; cluster: no revision B database (its first ECO round, on cluster-route-2, stopped before routing) | partition-b-eco-2, cluster-b-eco-1 |
-| hold | 8 ps uncertainty, SS and FF | partition: +2.3 ps at FF, +9.3 ps at SS at sign-off (revision B +2.3 ps at FF); cluster: -11.0 ps at FF (8 endpoints, worst a top scan input into a counter scan flop), flat -34.4 ps | partition-eco-2, partition-b-eco-2, cluster-route-3 |
+| hold | 8 ps uncertainty, SS and FF | partition: +2.3 ps at FF, +9.3 ps at SS at sign-off (revision B +2.3 ps at FF); cluster: -6.9 ps at FF (6 endpoints, the first flops of the top's scan chains); flat -34.4 ps on cluster-route-3, not run on cluster-route-5 | partition-eco-2, partition-b-eco-2, cluster-route-5, cluster-route-3 |
 | throughput | one beat per cycle, 522 Gb/s at 980 ps, 543 Gb/s at 1.06 GHz | 1,000 egress beats per 1,000 cycles at both levels (bench workload), 522.4 Gb/s; partition revision B 542.95 Gb/s at 943 ps | CI bench runs, 6e1beb1; cluster-route-3; partition-b-eco-2 |
 | latency | constant, at most 10 cycles | 7 cycles, checked on every beat by both benches | CI bench runs, 6e1beb1 |
 | partition size | about 25,000 cells | 41,716 synthesized, 45,892 placed, 49,534 in the final layout | partition-eco-2 |
@@ -41,7 +42,7 @@ Memory timing at every corner is an estimate: the SRAMs have typical views only,
 | channels | at most 12 um | 10.09 um | cluster-route-3 |
 | static IR drop | 3% (0.5% partition, 2.5% cluster) | partition 0.355% VDD, 0.315% VSS (revision B 0.365%, 0.324%); cluster 1.93% VDD, 1.95% VSS (memory power an estimate at both levels) | partition-eco-2, partition-b-eco-2, cluster-route-3 |
 | power | | partition 58.1 mW at SS on the workload run, 27.3 mW of it in the memories (revision B 60.0 mW); cluster 470.7 mW (memory power an estimate) | partition-eco-2, partition-b-eco-2, cluster-route-3 |
-| port skew | 5% of the period (49 ps) | partition 44.0 ps at SS, 32.6 ps at TT, 26.9 ps at FF; cluster 19.9 ps | partition-eco-2, cluster-route-3 |
+| port skew | 5% of the period (49 ps) | partition 44.0 ps at SS, 32.6 ps at TT, 26.9 ps at FF; cluster 25.5 ps at FF, 23.8 ps at SS | partition-eco-2, cluster-route-5 |
 
 The partition's cell count is 1.6 times the plan's estimate at three lanes, the nearer of the two allowed lane counts. [runs/synth-lanes.rst](runs/synth-lanes.rst) gives the cause.
 
