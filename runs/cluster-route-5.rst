@@ -5,7 +5,7 @@ The cluster's placement, tree and global route are those of
 :doc:`cluster-route-4` (scripts of e4c6cee, partition views of
 partition-eco-2). From there ``make cluster-gds CLUSTER_THREADS=14`` ran
 detailed route with the scripts of c7c75a1, the reroute round of 734a507, the
-levelling stage, the hold round, a second hold round (commit after 734a507),
+levelling stage, the hold round, a second hold round (9d0ec08),
 the final stage and GDS.
 
 .. image:: cluster-route-5.png
@@ -113,7 +113,7 @@ run on this layout.
        levels
      - pass
      - pass
-   * - bench, coverage, gatesim, LVS
+   * - bench, coverage, gatesim, goals, LVS
      - pass
      - pass
    * - DRC

@@ -28,7 +28,7 @@ Memory timing at every corner is an estimate: the SRAMs have typical views only,
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, revision A | 980 ps at SS | partition: setup +1.4 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup +4.1 ps at SS at sign-off, every corner and mode, not signed off (hold, electrical, clocks) | partition-eco-2 (c630b0f), cluster-route-5 (734a507 and the commit after it) |
+| core clock, revision A | 980 ps at SS | partition: setup +1.4 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup +4.1 ps at SS at sign-off, every corner and mode, not signed off (hold, electrical, clocks) | partition-eco-2 (c630b0f), cluster-route-5 (734a507, 9d0ec08) |
 | core clock, revision B | 943 ps at SS | partition: setup +3.2 ps at sign-off, SIGNOFF PASS, 139 cells swapped of 2,476 allowed; cluster: no revision B database (its first ECO round, on cluster-route-2, stopped before routing) | partition-b-eco-2, cluster-b-eco-1 |
 | hold | 8 ps uncertainty, SS and FF | partition: +2.3 ps at FF, +9.3 ps at SS at sign-off (revision B +2.3 ps at FF); cluster: -6.9 ps at FF (6 endpoints, the first flops of the top's scan chains); flat -34.4 ps on cluster-route-3, not run on cluster-route-5 | partition-eco-2, partition-b-eco-2, cluster-route-5, cluster-route-3 |
 | throughput | one beat per cycle, 522 Gb/s at 980 ps, 543 Gb/s at 1.06 GHz | 1,000 egress beats per 1,000 cycles at both levels (bench workload), 522.4 Gb/s; partition revision B 542.95 Gb/s at 943 ps | CI bench runs, 6e1beb1; cluster-route-3; partition-b-eco-2 |
