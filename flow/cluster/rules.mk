@@ -23,10 +23,12 @@ CLUSTER_EXTRACT_SUM := $(call stamp,$(CLUSTER_BUILD)/5_2_route.spef,$(CLUSTER_CO
 CLUSTER_LEVEL_SUM := $(call stamp,$(CLUSTER_BUILD)/5_3_level.odb,$(CLUSTER_COMMON) flow/cluster/level.tcl $(CLUSTER_TIMING),$(CLUSTER_EXTRACT_SUM))
 CLUSTER_HOLD_SUM := $(call stamp,$(CLUSTER_BUILD)/5_4_hold.odb,$(CLUSTER_COMMON) flow/cluster/eco_hold.tcl $(CLUSTER_TIMING),$(CLUSTER_LEVEL_SUM))
 CLUSTER_HOLD2_SUM := $(call stamp,$(CLUSTER_BUILD)/5_5_hold.odb,$(CLUSTER_COMMON) flow/cluster/eco_hold.tcl $(CLUSTER_TIMING),$(CLUSTER_HOLD_SUM))
-CLUSTER_FINAL_SUM := $(call stamp,$(CLUSTER_BUILD)/final.odb,$(CLUSTER_COMMON) flow/cluster/final.tcl,$(CLUSTER_HOLD2_SUM))
+CLUSTER_SLEW_SUM := $(call stamp,$(CLUSTER_BUILD)/5_6_slew.odb,$(CLUSTER_COMMON) flow/cluster/eco_slew.tcl $(CLUSTER_TIMING) $(PARTITION_VIEWS)/pcv_partition_TT.lib,$(CLUSTER_HOLD2_SUM))
+CLUSTER_PATH_HOLD_SUM := $(call stamp,$(CLUSTER_BUILD)/5_7_hold.odb,$(CLUSTER_COMMON) flow/cluster/eco_path_hold.tcl $(CLUSTER_TIMING),$(CLUSTER_SLEW_SUM))
+CLUSTER_FINAL_SUM := $(call stamp,$(CLUSTER_BUILD)/final.odb,$(CLUSTER_COMMON) flow/cluster/final.tcl,$(CLUSTER_PATH_HOLD_SUM))
 CLUSTER_GDS_SUM := $(call stamp,$(CLUSTER_BUILD)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(PARTITION_GDS),$(CLUSTER_FINAL_SUM) $(shell klayout -v))
 
-.PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-level cluster-hold cluster-final cluster-gds
+.PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-level cluster-hold cluster-slew cluster-path-hold cluster-final cluster-gds
 
 cluster-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/2_pdn.odb
@@ -36,6 +38,8 @@ cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
 cluster-route: $(CLUSTER_BUILD)/5_2_route.odb
 cluster-level: $(CLUSTER_BUILD)/5_3_level.odb
 cluster-hold: $(CLUSTER_BUILD)/5_5_hold.odb
+cluster-slew: $(CLUSTER_BUILD)/5_6_slew.odb
+cluster-path-hold: $(CLUSTER_BUILD)/5_7_hold.odb
 cluster-final: $(CLUSTER_BUILD)/final.odb
 cluster-gds: $(CLUSTER_BUILD)/final.gds
 
@@ -125,8 +129,21 @@ $(CLUSTER_BUILD)/5_5_hold.odb: $(CLUSTER_BUILD)/5_5_hold.odb.sha256 | $(CLUSTER_
 	$(call cluster_stage,$(CLUSTER_BUILD)/5_4_hold.odb,flow/cluster/eco_hold.tcl)
 	grep -E "^((before|after) eco|(SS|FF) setup|eco:|router violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_5_hold.log
 
-$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.odb.sha256 | $(CLUSTER_BUILD)/5_5_hold.odb
-	$(call cluster_stage,$(CLUSTER_BUILD)/5_5_hold.odb,flow/cluster/final.tcl)
+# Clock-pin slew at TT and signal slew at SS, which sizing in the hold rounds left over the limits on long
+# wires (run cluster-route-5): clock leaf buffers move to their flops, and a long two-pin net is split.
+$(CLUSTER_BUILD)/5_6_slew.odb: $(CLUSTER_BUILD)/5_6_slew.odb.sha256 | $(CLUSTER_BUILD)/5_5_hold.odb
+	test -f $(PARTITION_VIEWS)/pcv_partition_TT.lib
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_5_hold.odb,flow/cluster/eco_slew.tcl)
+	grep -E "^((before|after) eco|(SS|FF) setup|clock-pin slew|eco:|router violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_6_slew.log
+
+# Hold at FF on the paths that both hold rounds left short, the top's first scan flops in run
+# cluster-route-5, with SLVT hold buffers on the nets that feed each endpoint alone.
+$(CLUSTER_BUILD)/5_7_hold.odb: $(CLUSTER_BUILD)/5_7_hold.odb.sha256 | $(CLUSTER_BUILD)/5_6_slew.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_6_slew.odb,flow/cluster/eco_path_hold.tcl)
+	grep -E "^((before|after) eco|(SS|FF) setup|eco:|router violations|unrouted nets)" $(CLUSTER_LOG_DIR)/5_7_hold.log
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.odb.sha256 | $(CLUSTER_BUILD)/5_7_hold.odb
+	$(call cluster_stage,$(CLUSTER_BUILD)/5_7_hold.odb,flow/cluster/final.tcl)
 	grep -E "^((SS|FF) setup|clock latency|final:)" $(CLUSTER_LOG_DIR)/final.log
 
 # The partition's GDS is merged in for its cell. The .lyt finds its LEFs from the DEF's folder.

@@ -1,0 +1,188 @@
+source [file dirname [info script]]/common.tcl
+
+# hold at FF on the paths that the hold rounds leave
+# In run cluster-route-5 the endpoints that stayed short at FF after both hold rounds were the top's first
+# scan flops, fed from scan_in through a port buffer and hold buffers on nets of one load each. Their
+# clocks lie up to 24 ps after the registers' mean at FF and 8 ps before it at SS, so that the slow-corner
+# setup bounds the delay that hold may add: the rounds' RVT hold buffers cost about 3.3 ps of SS setup for
+# each ps of FF hold, and the delay-cell step, which needs 50 ps of setup, passed them by. The SLVT hold
+# buffers cost about 2.6 ps for each ps. On such a path, every hold buffer that feeds only this endpoint
+# becomes its SLVT twin, and delay then comes back in steps, each the one with the most hold for its setup:
+# a hold buffer sized up one step, or a new SLVT hold buffer at the endpoint once none can grow. A step
+# must leave setup at SS at or above the floor. Every step is timed on the endpoint's own paths.
+load_cluster 1 [file rootname $::env(STAGE_INPUT)].spef
+set block [ord::get_db_block]
+set reports [file rootname $::env(STAGE_OUTPUT)]
+set hold_target 6.0
+set setup_floor 15.0
+set hold_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+puts "before eco"
+report_slack
+
+# hold at FF and setup at SS of the endpoint's worst paths, in ps
+proc endpoint_slacks {pin} {
+  set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner FF] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner SS] 0] slack]
+  return [list $hold $setup]
+}
+
+# the buffers that feed the endpoint alone, nearest first: back through nets of a single load
+proc own_buffers {iterm} {
+  set found {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set drivers {}
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend drivers $term
+      } else {
+        incr loads
+      }
+    }
+    if {[llength $drivers] != 1 || $loads != 1} {
+      break
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend found $inst
+    set iterm [$inst findITerm A]
+  }
+  return $found
+}
+
+proc hold_size {master} {
+  if {![regexp {^(HB\dxp67)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+    return ""
+  }
+  return [list $size $vt]
+}
+
+proc swap {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# a hold buffer at the endpoint, and its removal
+proc add_hold_buffer {pin name} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_SL -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+  # The tool makes the name unique with a suffix, so the new buffer is found as the endpoint's driver.
+  foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  utl::error FLW 1952 "no driver at [get_full_name $pin] after a hold buffer was added"
+}
+
+proc drop_hold_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap term [$output getITerms] {if {[$term getInst] ne $inst} {set term} else continue}]
+  foreach term $loads {
+    $term disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach term $loads {
+    $term connect $input
+  }
+}
+
+# endpoints under the target at FF
+report_checks -path_delay min -corner FF -group_path_count 200 -slack_max $hold_target -format end > $reports.endpoints.rpt
+set endpoints {}
+set file [open $reports.endpoints.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\S+)\s.*\((VIOLATED|MET)\)\s*$} $line -> name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      utl::error FLW 1951 "hold report names $name, which is not a pin"
+    }
+    dict set endpoints $name $pin
+  }
+}
+close $file
+puts "eco: [dict size $endpoints] endpoints under $hold_target ps at FF"
+
+set before [eco_snapshot]
+eco_lock
+set added 0
+set index 0
+foreach {name pin} $endpoints {
+  lassign [endpoint_slacks $pin] hold setup
+  set start [list $hold $setup]
+  set buffers [lmap inst [own_buffers [sta::sta_to_db_pin $pin]] {
+    if {[hold_size [[$inst getMaster] getName]] ne ""} {set inst} else continue
+  }]
+  set steps {}
+  # every own hold buffer to SLVT
+  foreach inst $buffers {
+    lassign [hold_size [[$inst getMaster] getName]] size vt
+    if {$vt ne "SL"} {
+      swap $inst ${size}_ASAP7_75t_SL
+      lappend steps "[$inst getName] $size $vt to SL"
+    }
+  }
+  lassign [endpoint_slacks $pin] hold setup
+  for {set step 0} {$hold < $hold_target && $step < 16} {incr step} {
+    set best ""
+    foreach inst $buffers {
+      set master [[$inst getMaster] getName]
+      set position [lsearch $hold_sizes [lindex [hold_size $master] 0]]
+      if {$position < 0 || $position == [llength $hold_sizes] - 1} {
+        continue
+      }
+      set larger [lindex $hold_sizes [expr {$position + 1}]]_ASAP7_75t_SL
+      swap $inst $larger
+      lassign [endpoint_slacks $pin] trial_hold trial_setup
+      swap $inst $master
+      if {$trial_setup < $setup_floor || $trial_hold <= $hold} {
+        continue
+      }
+      set ratio [expr {($trial_hold - $hold) / max(0.1, $setup - $trial_setup)}]
+      if {$best eq "" || $ratio > [lindex $best 2]} {
+        set best [list $inst $larger $ratio]
+      }
+    }
+    if {$best ne ""} {
+      lassign $best inst larger
+      swap $inst $larger
+      lappend steps "[$inst getName] to $larger"
+    } else {
+      set inst [add_hold_buffer $pin hold_path_$index]
+      incr index
+      lassign [endpoint_slacks $pin] trial_hold trial_setup
+      if {$trial_setup < $setup_floor} {
+        drop_hold_buffer $inst
+        lappend steps "no room for a new hold buffer"
+        break
+      }
+      incr added
+      set buffers [linsert $buffers 0 $inst]
+      lappend steps "[$inst getName] HB1xp67_ASAP7_75t_SL added"
+    }
+    lassign [endpoint_slacks $pin] hold setup
+  }
+  puts [format "eco: %s: hold at FF %.1f to %.1f ps, setup at SS %.1f to %.1f ps; %s" $name \
+    [lindex $start 0] $hold [lindex $start 1] $setup [join $steps {; }]]
+}
+puts "eco: $added hold buffers added"
+set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+
+eco_legalize $before
+eco_route $before $reports
+eco_extract $reports
+puts "after eco"
+report_slack
+foreach {name pin} $endpoints {
+  puts [format "eco: %s extracted: hold at FF %.1f ps, setup at SS %.1f ps" $name {*}[endpoint_slacks $pin]]
+}
+report_check_types -max_slew -max_capacitance -violators
