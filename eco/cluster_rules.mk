@@ -16,20 +16,21 @@ CLUSTER_B_SCRIPTS := flow/scripts/common.tcl flow/cluster/common.tcl
 CLUSTER_B_ROUND_FILES := $(CLUSTER_B_SCRIPTS) eco/cluster_b.tcl eco/cluster_settings.tcl
 CLUSTER_B_VIEW_FILES = $(CLUSTER_B_VIEWS)/pcv_partition.lef $(CLUSTER_B_VIEWS)/pcv_partition_SS.lib \
   $(CLUSTER_B_VIEWS)/pcv_partition_FF.lib
-CLUSTER_B_ROUNDS := 1_setup 2_hold
+CLUSTER_B_ROUNDS := 1_setup 2_hold 3_path_hold
 
 CLUSTER_B_CONSTRAINTS_SUM := $(call stamp,$(CLUSTER_B_SDC),$(wildcard constraints/cluster_*.sdc) eco/cluster_flow.patch /opt/signoff/sdc.tcl,)
 CLUSTER_B_START_SUM := $(call stamp,$(CLUSTER_B)/0_start.odb,eco/start.tcl $(CLUSTER_B_FROM)/final.odb $(CLUSTER_B_FROM)/final.spef $(CLUSTER)/1_synth.v $(CLUSTER)/flow_vars.tcl,$(OPENROAD_VERSION))
 CLUSTER_B_SETUP_SUM := $(call stamp,$(CLUSTER_B)/1_setup.odb,$(CLUSTER_B_ROUND_FILES) eco/cluster_round_setup.tcl $(CLUSTER_B_VIEW_FILES),$(CLUSTER_B_START_SUM) $(CLUSTER_B_CONSTRAINTS_SUM))
 CLUSTER_B_HOLD_SUM := $(call stamp,$(CLUSTER_B)/2_hold.odb,$(CLUSTER_B_ROUND_FILES) eco/cluster_round_hold.tcl,$(CLUSTER_B_SETUP_SUM))
-CLUSTER_B_FINAL_SUM := $(call stamp,$(CLUSTER_B)/final.odb,$(CLUSTER_B_SCRIPTS) flow/cluster/final.tcl,$(CLUSTER_B_HOLD_SUM))
+CLUSTER_B_PATH_HOLD_SUM := $(call stamp,$(CLUSTER_B)/3_path_hold.odb,$(CLUSTER_B_SCRIPTS) flow/cluster/eco_path_hold.tcl,$(CLUSTER_B_HOLD_SUM))
+CLUSTER_B_FINAL_SUM := $(call stamp,$(CLUSTER_B)/final.odb,$(CLUSTER_B_SCRIPTS) flow/cluster/final.tcl,$(CLUSTER_B_PATH_HOLD_SUM))
 CLUSTER_B_GDS_SUM := $(call stamp,$(CLUSTER_B)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(CLUSTER_B_VIEWS)/final.gds,$(CLUSTER_B_FINAL_SUM) $(shell klayout -v))
 
 .PHONY: cluster-b cluster-b-constraints cluster-b-rounds cluster-b-equiv cluster-b-signoff
 
 cluster-b: $(CLUSTER_B)/final.gds
 cluster-b-constraints: $(CLUSTER_B_SDC)
-cluster-b-rounds: $(CLUSTER_B)/2_hold.odb
+cluster-b-rounds: $(CLUSTER_B)/3_path_hold.odb
 
 # $(call cluster_b_stage,INPUT,SCRIPT,SETTINGS)
 define cluster_b_stage
@@ -70,9 +71,15 @@ $(CLUSTER_B)/2_hold.odb: $(CLUSTER_B)/2_hold.odb.sha256 | $(CLUSTER_B)/1_setup.o
 	$(call cluster_b_stage,$(CLUSTER_B)/1_setup.odb,eco/cluster_b.tcl,eco/cluster_round_hold.tcl)
 	grep -E "^((before|after) eco|(SS|FF) setup|eco:|router violations|unrouted nets)" $(CLUSTER_B_LOGS)/2_hold.log
 
+# revision A's path hold stage, for the endpoints that the hold round leaves short at FF: in
+# cluster-b-eco-2, 9 endpoints at -18.6 ps after the setup round, the top's first scan flops among them
+$(CLUSTER_B)/3_path_hold.odb: $(CLUSTER_B)/3_path_hold.odb.sha256 | $(CLUSTER_B)/2_hold.odb
+	$(call cluster_b_stage,$(CLUSTER_B)/2_hold.odb,flow/cluster/eco_path_hold.tcl,)
+	grep -E "^((before|after) eco|(SS|FF) setup|eco:|router violations|unrouted nets)" $(CLUSTER_B_LOGS)/3_path_hold.log
+
 # fill, netlist and extraction as in revision A
-$(CLUSTER_B)/final.odb: $(CLUSTER_B)/final.odb.sha256 | $(CLUSTER_B)/2_hold.odb
-	$(call cluster_b_stage,$(CLUSTER_B)/2_hold.odb,flow/cluster/final.tcl,)
+$(CLUSTER_B)/final.odb: $(CLUSTER_B)/final.odb.sha256 | $(CLUSTER_B)/3_path_hold.odb
+	$(call cluster_b_stage,$(CLUSTER_B)/3_path_hold.odb,flow/cluster/final.tcl,)
 	grep -E "^((SS|FF) setup|clock latency|final:)" $(CLUSTER_B_LOGS)/final.log
 
 # The partition's GDS is merged in for its cell. The .lyt finds its LEFs from the DEF's folder.

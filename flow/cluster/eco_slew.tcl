@@ -150,7 +150,6 @@ foreach net [dict values $nets] {
 set index 0
 set sized 0
 set violators {}
-set_max_transition [expr {$signal_slew_target / 1000.0}] [current_design]
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"} {
     continue
