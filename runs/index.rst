@@ -248,3 +248,13 @@ own lines, the diagnosis and what followed.
      - 0
      - 0 (router); DRC not run; LVS clean
      - 27,411 cells
+   * - :doc:`cluster-route-6`
+     - cluster-route-5's database up to its second hold round; 9544ddc for the slew and path hold stages, the final stage and GDS
+     - cluster
+     - slew and path hold stages on the routed database; SIGNOFF PASS (setup +1.5 ps at SS, hold +6.2 ps at FF)
+     - +1.5 (SS, sign-off)
+     - 0
+     - +6.2 (FF, sign-off)
+     - 0
+     - 0 (router); DRC clean; LVS clean
+     - 27,423 cells

@@ -1,19 +1,19 @@
 name,figure,value
 pcv_cluster,bench_egress_beats_per_kcycle,1000
-pcv_cluster,cell_area_um2,3351.29
+pcv_cluster,cell_area_um2,3352.57
 pcv_cluster,core_area_um2,162117
 pcv_cluster,die_area_um2,166989
 pcv_cluster,excepted_endpoints,1264
 pcv_cluster,exceptions,13
-pcv_cluster,hold_slack_ns,-0.006858
+pcv_cluster,hold_slack_ns,0.006163
 pcv_cluster,max_delays_ns,34.94
 pcv_cluster,period_ns,0.98
 pcv_cluster,power_mw,470.94
-pcv_cluster,setup_slack_ns,0.004095
+pcv_cluster,setup_slack_ns,0.001475
 pcv_cluster,synth_cells,12868
 pcv_cluster,throughput_gbps,522.449
 pcv_cluster,timed_endpoints,31303
-pcv_cluster,wire_length_um,579008
+pcv_cluster,wire_length_um,579023
 pcv_partition,bench_cycles,3044
 pcv_partition,bench_egress_beats_per_kcycle,1000
 pcv_partition,cell_area_um2,6905.23

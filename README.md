@@ -8,19 +8,19 @@ The specification is [doc/interface.rst](doc/interface.rst) (ports and registers
 
 ## Status
 
-The partition `pcv_partition` is signed off at both revisions. At revision A, `signoff run signoff/pcv_partition.toml` gives SIGNOFF PASS on the layout of run [partition-eco-2](runs/partition-eco-2.rst), built by `make all` with the scripts of commit c630b0f. Revision B, made from that database by threshold swaps alone (139 cells, no wire changed), gives SIGNOFF PASS at 943 ps with `signoff run signoff/pcv_partition_b.toml` (run [partition-b-eco-2](runs/partition-b-eco-2.rst)). Both are recorded in `runs/signoff.csv`. The cluster is not signed off at either revision. The partition's RTL is frozen at commit 6e1beb1, at 51.7% utilization on the placed partition and an outline of 157.95 x 105.30 um (1.5 to 1), recorded in [doc/plan.rst](doc/plan.rst) and [runs/partition-route-4.rst](runs/partition-route-4.rst).
+The partition `pcv_partition` is signed off at both revisions. At revision A, `signoff run signoff/pcv_partition.toml` gives SIGNOFF PASS on the layout of run [partition-eco-2](runs/partition-eco-2.rst), built by `make all` with the scripts of commit c630b0f. Revision B, made from that database by threshold swaps alone (139 cells, no wire changed), gives SIGNOFF PASS at 943 ps with `signoff run signoff/pcv_partition_b.toml` (run [partition-b-eco-2](runs/partition-b-eco-2.rst)). Both are recorded in `runs/signoff.csv`. The cluster is signed off at revision A: `signoff run signoff/pcv_cluster.toml` gives SIGNOFF PASS on the layout of run [cluster-route-6](runs/cluster-route-6.rst), built by `make cluster-gds` with the scripts of commit 9544ddc (a497e03 changes only a report of the slew stage). Revision B of the cluster is not signed off. The partition's RTL is frozen at commit 6e1beb1, at 51.7% utilization on the placed partition and an outline of 157.95 x 105.30 um (1.5 to 1), recorded in [doc/plan.rst](doc/plan.rst) and [runs/partition-route-4.rst](runs/partition-route-4.rst).
 
 - **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.5%, and 28 of 30 and 19 of 20 (sign-off of cluster-route-3). CI runs coverage at both levels.
 - **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Both rounds also time `in_valid` against 60% of the period and a hold band of 40 ps (`constraints/partition_eco.sdc`), which took its setup time in the views from 173.7 to 71.2 ps at SS. Sign-off passes every check in both modes and at SS, TT and FF (setup +1.4 ps at SS, hold +2.3 ps at FF, port skew 44.0 ps, IR drop 0.355%, DRC and LVS clean). Revision B passes with setup +3.2 ps at SS, hold +2.3 ps at FF and an IR drop of 0.365%.
 - **Cluster, revision A.** Run [cluster-route-3](runs/cluster-route-3.rst) rebuilt the cluster on the partition views of partition-eco-2 with `make cluster-gds`: clean detailed route, a hold round on the routed cluster's extraction, final stage and GDS. Its crossing branches of the partition tree now cross each partition straight on M7 in the pin's column, and every stage reads its constraints after its parasitics. Sign-off of that layout passes setup at every corner (+13.6 ps at SS), routing, IR drop (1.93% VDD, 1.95% VSS), clocks (port skew 19.9 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals (522.45 Gb/s) and LVS. It fails hold at FF by 11.0 ps on 8 endpoints (worst `scan_in[167]` into a counter scan flop) and electrical (one clock buffer input at 342.9 ps of slew against 320, one port buffer at 186.5 fF against 184.3). DRC was not run on this layout. Each miss stands in `signoff/pending`. The sign-off ran in parts with `--only` (logic, timing and layout with `--record`; function and project; LVS; bench, slack and goals together, since goals need the period that the timing group measures).
-- **Cluster, revision A, latest layout.** Run [cluster-route-5](runs/cluster-route-5.rst) took cluster-route-4's global route through detailed route, a reroute round in an OpenROAD session of its own (the two M6 shorts at partitions 2 and 4 had stayed through both reroutes in the route's own session, and cleared in a new one), the levelling stage on the routed extraction, two hold rounds, the final stage and GDS. Its sign-off passes setup at every corner (+4.1 ps at SS), routing, IR drop (1.93% VDD, 1.95% VSS), LVS, crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks and port skew (25.5 ps at FF). It fails hold at FF by 6.9 ps on 6 endpoints (the first flops of the top's scan chains, whose clock runs 24 ps after the mean at FF and 8 ps before it at SS, so a delay cell there costs 2.6 times its gain in SS setup), electrical on one signal pin (`place16145/A`, 349.4 ps against 320 at SS) and the clock-pin slew limit at TT on 5 register clock pins (68.4 ps against 60). DRC, flat timing and the cluster chains' scan shift were not run on this layout. The levelling stage brought the registers from 107.1 to 61.1 ps apart at FF and the partition pins to within 15.9 ps. The figures of cluster-route-3 below are those of the previous sign-off.
-- **Cluster, revision A, previous layout.** Run [cluster-route-4](runs/cluster-route-4.rst) stopped in detailed route on the two shorts that cluster-route-5 cleared.
+- **Cluster, revision A, latest layout.** Run [cluster-route-6](runs/cluster-route-6.rst) took cluster-route-5's routed database after its second hold round through two new ECO stages on the routed database, then the final stage and GDS (`make cluster-gds`, scripts of 9544ddc). The slew stage moved two clock leaf buffers to their flops (their nets had run on M2 to M4 to 68.4 ps at TT) and split a 195 um scan-out net; the path hold stage turned the hold buffers on the paths into the top's first scan flops into SLVT ones and added SLVT hold buffers, since SLVT costs 2.6 ps of SS setup for each ps of FF hold against RVT's 3.3. `signoff run signoff/pcv_cluster.toml`, every check in one run, gives SIGNOFF PASS on this layout: setup +1.5 ps at SS (TT +131.1 ps), hold +6.2 ps at FF (+8.3 ps at SS), clock-pin slew 46.3 ps at TT, port skew 29.4 ps at FF, worst signal slew 310.4 ps at SS, IR drop 1.93% VDD and 1.95% VSS, power 470.9 mW at SS, DRC and LVS clean, goals 522.45 Gb/s. It is recorded in `runs/signoff.csv`.
+- **Cluster, revision A, previous layouts.** Run [cluster-route-5](runs/cluster-route-5.rst) (the same database up to its second hold round) failed sign-off on hold at FF (-6.9 ps on the first scan flops), one signal slew and five clock-pin slews, which cluster-route-6 fixed. Run [cluster-route-4](runs/cluster-route-4.rst) stopped in detailed route on the two shorts that cluster-route-5 cleared.
 - **Cluster, revision B.** The ECO scripts (`eco/cluster_b.tcl`, `eco/cluster_rules.mk`, `signoff/pcv_cluster_b.toml`) exist, but their first round stopped before routing on the final database of cluster-route-2 (run [cluster-b-eco-1](runs/cluster-b-eco-1.rst)), and they were not run on cluster-route-3. No revision B cluster database, GDS or sign-off exists.
-- **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-3 every chain passed (64,951 flops, longest 389), and the damaged description failed on chains 160 and 161 as it must. `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. On cluster-route-3 it passes at SS in both modes (setup +3.8 ps in func) and fails hold at FF: -34.4 ps in func (`scan_in[167]` into a counter scan flop; the ingress inputs at -23.6 ps, `in_valid[4]` into partition 4) and -9.3 ps in shift. `make signoff` runs both levels' sign-off and these checks.
+- **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-6 every chain passed (64,951 flops, longest 389, 540 s), and the damaged description failed on chains 160 and 161 as it must. `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. On cluster-route-6 it passes at SS in both modes (setup +1.1 ps, hold +6.2 ps in func) and at FF in shift mode (hold +2.0 ps), and fails hold at FF in func mode by 14.6 ps (`scan_in[150]` into a scan input inside partition 7; the ingress inputs at -6.2 ps, `in_valid[7]` into partition 7), against -34.4 ps on cluster-route-3. Its port reference at FF lies 23.9 ps before the flow's. `make signoff` runs both levels' sign-off and these checks.
 
-Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231; on partition-eco-2 a single hold buffer of revision B's hold round cost such a reroute, which ended with 44 violations, so revision B adds hold buffers only below 3 ps of flow slack. The partition's ECO constraint on `in_valid` (a hold band of 40 ps) moved its view's hold time by 14 ps only, and flat timing still reads hold into the partitions about 20 ps worse than their views. The cluster's DRC was not run on the layout of cluster-route-3. The partition's timing views carry no transition limit and time their pins with scalar checks, so the cluster's constraints set the cells' 320 ps on every pin. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
+Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231; on partition-eco-2 a single hold buffer of revision B's hold round cost such a reroute, which ended with 44 violations, so revision B adds hold buffers only below 3 ps of flow slack. The partition's ECO constraint on `in_valid` (a hold band of 40 ps) moved its view's hold time by 14 ps only, and flat timing still reads hold into the partitions about 20 ps worse than their views. The cluster's setup margin at SS is 1.5 ps, on `scan_in[160]` into `u_bcast/data[9]`, whose new hold buffers came out of the extraction 28 ps slower than timed before routing. One clock gate's clock pin (`u_cfg_chain/g_stage[6].u_gate/u_icg/CLK`) has 162.7 ps of slew at TT, at the end of 220 um of wire from its gate buffer; sign-off counts register clock pins only. The cluster route stage's in-session reroute rounds are still in place, although they did not clear the shorts of cluster-route-4. The partition's timing views carry no transition limit and time their pins with scalar checks, so the cluster's constraints set the cells' 320 ps on every pin. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
 
-The cluster's remaining misses after cluster-route-3: the hold round on the routes left 8 endpoints short at FF (worst a top scan input into a counter scan flop), since repair stopped with RSZ-0064 and its delay-cell step, which takes pins with more than 50 ps of setup at SS, found no more; the extraction reads the clock tree 50 to 70 ps later and about twice as uneven as the global routes (registers within 113.8 ps at FF, partition pins within 49.0 ps), so the levelling on the global routes does not hold on the layout (the new levelling stage on the extraction is meant for this, and has run only on that database in a scratch folder); and flat timing reads hold about 23 ps worse than sign-off even on top-only paths, because its port reference lies that much earlier at FF (703.6 against 726.9 ps for `scan_in[167]`): in the flat netlist the constraints' mean arrival takes in the partitions' own registers too, and why that mean is earlier was not measured. Under the transition limit that the constraints now set, that layout would also fail electrical on 111 partition pins. The route of cluster-route-4 stopped on two shorts between a partition's M6 egress pins, which persisted after their named nets were rerouted away from the edge; the route stage now also reroutes the nets of the partition pins beside such a short and moves their cells clear of the partition, and that round alone, run on the failed database in a scratch folder, left no violation; the route stage itself has not run again with it. Revision B's partition has 7.8 ps of setup margin in the flow at 943 ps, and its throughput goal is the exact 542.72 Gb/s of 512 bits at 1.06 GHz, which the specification rounds to 543 (543 would need 942.9 ps).
+The cluster's open item at revision A is the project's own flat timing at FF in func mode. The script reads hold about 24 ps worse than sign-off even on top-only paths, because its port reference lies that much earlier at FF (660.1 against the flow's 684.0 ps): in the flat netlist the constraints' mean arrival takes in the partitions' own registers too, and why that mean is earlier was not measured. The records of cluster-route-3 to cluster-route-6 give how the earlier misses (hold on the first scan flops, clock-tree levelling on the extraction, the M6 shorts at the partition edges, slew) were found and fixed. Revision B's partition has 7.8 ps of setup margin in the flow at 943 ps, and its throughput goal is the exact 542.72 Gb/s of 512 bits at 1.06 GHz, which the specification rounds to 543 (543 would need 942.9 ps).
 
 Memory timing at every corner is an estimate: the SRAMs have typical views only, and their arcs are scaled by the ratios measured on ASAP7's own cells ([doc/plan.rst](doc/plan.rst), Budgets). `write_timing_model` in the installed OpenROAD leaves out every derate, so the partition's hand-off views carry no OCV.
 
@@ -28,21 +28,21 @@ Memory timing at every corner is an estimate: the SRAMs have typical views only,
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, revision A | 980 ps at SS | partition: setup +1.4 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup +4.1 ps at SS at sign-off, every corner and mode, not signed off (hold, electrical, clocks) | partition-eco-2 (c630b0f), cluster-route-5 (734a507, 9d0ec08) |
+| core clock, revision A | 980 ps at SS | partition: setup +1.4 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup +1.5 ps at SS at sign-off (every corner and mode), SIGNOFF PASS | partition-eco-2 (c630b0f), cluster-route-6 (9544ddc) |
 | core clock, revision B | 943 ps at SS | partition: setup +3.2 ps at sign-off, SIGNOFF PASS, 139 cells swapped of 2,476 allowed; cluster: no revision B database (its first ECO round, on cluster-route-2, stopped before routing) | partition-b-eco-2, cluster-b-eco-1 |
-| hold | 8 ps uncertainty, SS and FF | partition: +2.3 ps at FF, +9.3 ps at SS at sign-off (revision B +2.3 ps at FF); cluster: -6.9 ps at FF (6 endpoints, the first flops of the top's scan chains); flat -34.4 ps on cluster-route-3, not run on cluster-route-5 | partition-eco-2, partition-b-eco-2, cluster-route-5, cluster-route-3 |
+| hold | 8 ps uncertainty, SS and FF | partition: +2.3 ps at FF, +9.3 ps at SS at sign-off (revision B +2.3 ps at FF); cluster: +6.2 ps at FF, +8.3 ps at SS at sign-off; flat -14.6 ps at FF in func mode (own script, its port reference 23.9 ps early), +2.0 ps in shift | partition-eco-2, partition-b-eco-2, cluster-route-6 |
 | throughput | one beat per cycle, 522 Gb/s at 980 ps, 543 Gb/s at 1.06 GHz | 1,000 egress beats per 1,000 cycles at both levels (bench workload), 522.4 Gb/s; partition revision B 542.95 Gb/s at 943 ps | CI bench runs, 6e1beb1; cluster-route-3; partition-b-eco-2 |
 | latency | constant, at most 10 cycles | 7 cycles, checked on every beat by both benches | CI bench runs, 6e1beb1 |
 | partition size | about 25,000 cells | 41,716 synthesized, 45,892 placed, 49,534 in the final layout | partition-eco-2 |
 | partition utilization | 52% at RTL freeze | 51.7% at placement at freeze (56.6% on the final layout by sign-off's count) | partition-route-4, partition-eco-2 |
 | partition outline | 1.5 to 1 | 157.95 x 105.30 um | partition-route-4 |
-| cluster top size | about 11,000 cells | 12,868 by sign-off's count of the synthesized netlist; 25,855 in the final layout, 9,233 of them port buffers | cluster-route-3 |
-| SLVT share | at most 28% per level | partition: 16.3% of the placed cells, 15.9% of the final netlist's after revision B's swaps; cluster top: 11.6% of the final netlist's (2,996 of 25,855) | partition-eco-2, partition-b-eco-2, cluster-route-3 |
-| scan chains | at most 400 flip-flops | partition 20 chains of 388 to 389; cluster 10 top chains of 216 to 282 plus the 160 partition chains; all shifted by simulation on the final netlists | partition-eco-1, cluster-route-3 |
+| cluster top size | about 11,000 cells | 12,868 by sign-off's count of the synthesized netlist; 27,423 in the final layout | cluster-route-3, cluster-route-6 |
+| SLVT share | at most 28% per level | partition: 16.3% of the placed cells, 15.9% of the final netlist's after revision B's swaps; cluster top: 11.0% of the final netlist's (3,020 of 27,423) | partition-eco-2, partition-b-eco-2, cluster-route-6 |
+| scan chains | at most 400 flip-flops | partition 20 chains of 388 to 389; cluster 10 top chains of 216 to 282 plus the 160 partition chains; all shifted by simulation on the final netlists | partition-eco-1, cluster-route-6 |
 | channels | at most 12 um | 10.09 um | cluster-route-3 |
-| static IR drop | 3% (0.5% partition, 2.5% cluster) | partition 0.355% VDD, 0.315% VSS (revision B 0.365%, 0.324%); cluster 1.93% VDD, 1.95% VSS (memory power an estimate at both levels) | partition-eco-2, partition-b-eco-2, cluster-route-3 |
-| power | | partition 58.1 mW at SS on the workload run, 27.3 mW of it in the memories (revision B 60.0 mW); cluster 470.7 mW (memory power an estimate) | partition-eco-2, partition-b-eco-2, cluster-route-3 |
-| port skew | 5% of the period (49 ps) | partition 44.0 ps at SS, 32.6 ps at TT, 26.9 ps at FF; cluster 25.5 ps at FF, 23.8 ps at SS | partition-eco-2, cluster-route-5 |
+| static IR drop | 3% (0.5% partition, 2.5% cluster) | partition 0.355% VDD, 0.315% VSS (revision B 0.365%, 0.324%); cluster 1.93% VDD, 1.95% VSS (memory power an estimate at both levels) | partition-eco-2, partition-b-eco-2, cluster-route-6 |
+| power | | partition 58.1 mW at SS on the workload run, 27.3 mW of it in the memories (revision B 60.0 mW); cluster 470.9 mW, 465.1 mW of it in the partitions (memory power an estimate) | partition-eco-2, partition-b-eco-2, cluster-route-6 |
+| port skew | 5% of the period (49 ps) | partition 44.0 ps at SS, 32.6 ps at TT, 26.9 ps at FF; cluster 29.4 ps at FF, 26.1 ps at TT, 24.0 ps at SS | partition-eco-2, cluster-route-6 |
 
 The partition's cell count is 1.6 times the plan's estimate at three lanes, the nearer of the two allowed lane counts. [runs/synth-lanes.rst](runs/synth-lanes.rst) gives the cause.
 
