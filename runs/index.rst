@@ -258,3 +258,13 @@ own lines, the diagnosis and what followed.
      - 0
      - 0 (router); DRC clean; LVS clean
      - 27,423 cells
+   * - :doc:`cluster-b-eco-2`
+     - revision B on the final databases of cluster-route-5 and cluster-route-6; 318eb68, a497e03
+     - cluster, revision B
+     - setup and hold rounds routed clean; the path hold round stopped on 2 unrouted nets
+     - +17.2 (flow, after the hold round)
+     - 0
+     - +5.7 (FF, flow)
+     - 0
+     - 0 (router)
+     - 27,426 cells

@@ -15,7 +15,7 @@ The partition `pcv_partition` is signed off at both revisions. At revision A, `s
 - **Cluster, revision A.** Run [cluster-route-3](runs/cluster-route-3.rst) rebuilt the cluster on the partition views of partition-eco-2 with `make cluster-gds`: clean detailed route, a hold round on the routed cluster's extraction, final stage and GDS. Its crossing branches of the partition tree now cross each partition straight on M7 in the pin's column, and every stage reads its constraints after its parasitics. Sign-off of that layout passes setup at every corner (+13.6 ps at SS), routing, IR drop (1.93% VDD, 1.95% VSS), clocks (port skew 19.9 ps), crossings, structure, equivalence, bench, gate simulation, coverage, mutants, the constraint checks, goals (522.45 Gb/s) and LVS. It fails hold at FF by 11.0 ps on 8 endpoints (worst `scan_in[167]` into a counter scan flop) and electrical (one clock buffer input at 342.9 ps of slew against 320, one port buffer at 186.5 fF against 184.3). DRC was not run on this layout. Each miss stands in `signoff/pending`. The sign-off ran in parts with `--only` (logic, timing and layout with `--record`; function and project; LVS; bench, slack and goals together, since goals need the period that the timing group measures).
 - **Cluster, revision A, latest layout.** Run [cluster-route-6](runs/cluster-route-6.rst) took cluster-route-5's routed database after its second hold round through two new ECO stages on the routed database, then the final stage and GDS (`make cluster-gds`, scripts of 9544ddc). The slew stage moved two clock leaf buffers to their flops (their nets had run on M2 to M4 to 68.4 ps at TT) and split a 195 um scan-out net; the path hold stage turned the hold buffers on the paths into the top's first scan flops into SLVT ones and added SLVT hold buffers, since SLVT costs 2.6 ps of SS setup for each ps of FF hold against RVT's 3.3. `signoff run signoff/pcv_cluster.toml`, every check in one run, gives SIGNOFF PASS on this layout: setup +1.5 ps at SS (TT +131.1 ps), hold +6.2 ps at FF (+8.3 ps at SS), clock-pin slew 46.3 ps at TT, port skew 29.4 ps at FF, worst signal slew 310.4 ps at SS, IR drop 1.93% VDD and 1.95% VSS, power 470.9 mW at SS, DRC and LVS clean, goals 522.45 Gb/s. It is recorded in `runs/signoff.csv`.
 - **Cluster, revision A, previous layouts.** Run [cluster-route-5](runs/cluster-route-5.rst) (the same database up to its second hold round) failed sign-off on hold at FF (-6.9 ps on the first scan flops), one signal slew and five clock-pin slews, which cluster-route-6 fixed. Run [cluster-route-4](runs/cluster-route-4.rst) stopped in detailed route on the two shorts that cluster-route-5 cleared.
-- **Cluster, revision B.** The ECO scripts (`eco/cluster_b.tcl`, `eco/cluster_rules.mk`, `signoff/pcv_cluster_b.toml`) exist, but their first round stopped before routing on the final database of cluster-route-2 (run [cluster-b-eco-1](runs/cluster-b-eco-1.rst)), and they were not run on cluster-route-3. No revision B cluster database, GDS or sign-off exists.
+- **Cluster, revision B.** Run [cluster-b-eco-2](runs/cluster-b-eco-2.rst) ran the ECO rounds on cluster-route-6's final database at 943 ps: the setup round took setup at SS from -21.8 to +19.3 ps (15 threshold swaps), and the hold round left +17.2 ps at SS and +5.7 ps of hold at FF in the flow, both routed clean with 23 cells touched of 1,371 allowed. The path hold round after them stopped on 2 unrouted nets: it took out two trial hold buffers, whose endpoints' nets had lost their wires, and it routes only the nets of cells that it changed. No revision B final database, GDS or sign-off exists.
 - **Own checks.** The four-state reset simulation (`make reset-xcheck`) and the scan shift simulation of every partition chain on the placed netlist (`make scan-shift`) run in CI. `make scan-shift-cluster` shifts all 170 cluster chains through the partitions' own netlists; on the final netlist of cluster-route-6 every chain passed (64,951 flops, longest 389, 540 s), and the damaged description failed on chains 160 and 161 as it must. `make flat-timing` times the cluster flat in sta from the sign-off folders of both levels. On cluster-route-6 it passes at SS in both modes (setup +1.1 ps, hold +6.2 ps in func) and at FF in shift mode (hold +2.0 ps), and fails hold at FF in func mode by 14.6 ps (`scan_in[150]` into a scan input inside partition 7; the ingress inputs at -6.2 ps, `in_valid[7]` into partition 7), against -34.4 ps on cluster-route-3. Its port reference at FF lies 23.9 ps before the flow's. `make signoff` runs both levels' sign-off and these checks.
 
 Known weaknesses: two partition mutants survive the bench (the beat index saturation in `pcv_chan_flags` and a constant bit of lane 2's range B base), and three in the cluster (reserved row bit 29, a history valid bit, and a bit of an accumulate source select in a partition lane, as seen through the cluster bench). The cluster bench's check of a `COUNT` read that meets a core reset depends on the clock phase, and once failed on an earlier RTL. Each partition ECO round reroutes the whole block once, because the router starts over after DRT-1231; on partition-eco-2 a single hold buffer of revision B's hold round cost such a reroute, which ended with 44 violations, so revision B adds hold buffers only below 3 ps of flow slack. The partition's ECO constraint on `in_valid` (a hold band of 40 ps) moved its view's hold time by 14 ps only, and flat timing still reads hold into the partitions about 20 ps worse than their views. The cluster's setup margin at SS is 1.5 ps, on `scan_in[160]` into `u_bcast/data[9]`, whose new hold buffers came out of the extraction 28 ps slower than timed before routing. One clock gate's clock pin (`u_cfg_chain/g_stage[6].u_gate/u_icg/CLK`) has 162.7 ps of slew at TT, at the end of 220 um of wire from its gate buffer; sign-off counts register clock pins only. The cluster route stage's in-session reroute rounds are still in place, although they did not clear the shorts of cluster-route-4. The partition's timing views carry no transition limit and time their pins with scalar checks, so the cluster's constraints set the cells' 320 ps on every pin. The cluster's flow SDC gives `scan_en` and `scan_mode` a setup multicycle of 10 core periods to `core_clk`, on the assumption that the tester changes them only while the clocks run at the shift period. No proof or assertion covers it. Sign-off holds both constant by case analysis, so their transitions are not timed at the core period.
@@ -29,7 +29,7 @@ Memory timing at every corner is an estimate: the SRAMs have typical views only,
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core clock, revision A | 980 ps at SS | partition: setup +1.4 ps at sign-off (every corner and mode), SIGNOFF PASS; cluster: setup +1.5 ps at SS at sign-off (every corner and mode), SIGNOFF PASS | partition-eco-2 (c630b0f), cluster-route-6 (9544ddc) |
-| core clock, revision B | 943 ps at SS | partition: setup +3.2 ps at sign-off, SIGNOFF PASS, 139 cells swapped of 2,476 allowed; cluster: no revision B database (its first ECO round, on cluster-route-2, stopped before routing) | partition-b-eco-2, cluster-b-eco-1 |
+| core clock, revision B | 943 ps at SS | partition: setup +3.2 ps at sign-off, SIGNOFF PASS, 139 cells swapped of 2,476 allowed; cluster: +17.2 ps at SS in the flow after the setup and hold rounds, not signed off (the path hold round stopped on 2 unrouted nets) | partition-b-eco-2, cluster-b-eco-2 |
 | hold | 8 ps uncertainty, SS and FF | partition: +2.3 ps at FF, +9.3 ps at SS at sign-off (revision B +2.3 ps at FF); cluster: +6.2 ps at FF, +8.3 ps at SS at sign-off; flat -14.6 ps at FF in func mode (own script, its port reference 23.9 ps early), +2.0 ps in shift | partition-eco-2, partition-b-eco-2, cluster-route-6 |
 | throughput | one beat per cycle, 522 Gb/s at 980 ps, 543 Gb/s at 1.06 GHz | 1,000 egress beats per 1,000 cycles at both levels (bench workload), 522.4 Gb/s; partition revision B 542.95 Gb/s at 943 ps | CI bench runs, 6e1beb1; cluster-route-3; partition-b-eco-2 |
 | latency | constant, at most 10 cycles | 7 cycles, checked on every beat by both benches | CI bench runs, 6e1beb1 |
