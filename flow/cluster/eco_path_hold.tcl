@@ -82,6 +82,20 @@ proc add_hold_buffer {pin name} {
   utl::error FLW 1952 "no driver at [get_full_name $pin] after a hold buffer was added"
 }
 
+# The incremental global router takes the endpoint's net for a changed one once a trial buffer has
+# come and gone, and the net loses its wires; but the round routes again only the nets of cells that
+# changed. In run cluster-b-eco-2 two such nets stayed unrouted (FLW-1802). The cell whose nets are
+# routed again for it is the net's driver if that is a buffer, else the endpoint's own cell.
+proc rerouted_cell {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal] && [regexp {^(HB|BUF)} [[[$term getInst] getMaster] getName]]} {
+      return [[$term getInst] getName]
+    }
+  }
+  return [[$iterm getInst] getName]
+}
+
 proc drop_hold_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -116,6 +130,7 @@ set before [eco_snapshot]
 eco_lock
 set added 0
 set index 0
+set rerouted {}
 foreach {name pin} $endpoints {
   lassign [endpoint_slacks $pin] hold setup
   set start [list $hold $setup]
@@ -162,6 +177,7 @@ foreach {name pin} $endpoints {
       lassign [endpoint_slacks $pin] trial_hold trial_setup
       if {$trial_setup < $setup_floor} {
         drop_hold_buffer $inst
+        lappend rerouted [rerouted_cell $pin]
         lappend steps "no room for a new hold buffer"
         break
       }
@@ -178,7 +194,12 @@ puts "eco: $added hold buffers added"
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 eco_legalize $before
-eco_route $before $reports
+set route_before $before
+foreach name $rerouted {
+  puts "eco: nets of $name routed again after a trial hold buffer"
+  dict set route_before $name {}
+}
+eco_route $route_before $reports
 eco_extract $reports
 puts "after eco"
 report_slack
