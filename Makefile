@@ -288,8 +288,11 @@ scan-shift: place
 
 # sign-off of both levels, then flat timing across the hierarchy from their netlists and parasitics
 # Flat timing must also fail once on partition parasitics with every capacitance twenty times too large.
-FLAT := build/flat
+FLAT ?= build/flat
 FLAT_RUNS := SS-func SS-shift FF-func FF-shift
+# sign-off folders that flat timing reads; revision B names its own (cluster-b-flat-timing)
+FLAT_CLUSTER_OUT ?= build/signoff/pcv_cluster
+FLAT_PARTITION_OUT ?= build/signoff/pcv_partition
 
 .PHONY: signoff signoff-partition signoff-cluster flat-timing
 
@@ -304,12 +307,12 @@ signoff: signoff-partition signoff-cluster
 
 flat-timing:
 	mkdir -p $(FLAT)/damaged/parasitics
-	ln -sfn $(CURDIR)/build/signoff/pcv_partition/layout $(FLAT)/damaged/layout
-	awk -f tests/cases/spef_heavy.awk build/signoff/pcv_partition/parasitics/SS.spef > $(FLAT)/damaged/parasitics/SS.spef
+	ln -sfn $(CURDIR)/$(FLAT_PARTITION_OUT)/layout $(FLAT)/damaged/layout
+	awk -f tests/cases/spef_heavy.awk $(FLAT_PARTITION_OUT)/parasitics/SS.spef > $(FLAT)/damaged/parasitics/SS.spef
 	for run in $(FLAT_RUNS) damaged; do
-	  partition=build/signoff/pcv_partition corner=$${run%-*} mode=$${run#*-}
+	  partition=$(FLAT_PARTITION_OUT) corner=$${run%-*} mode=$${run#*-}
 	  [ $$run = damaged ] && partition=$(FLAT)/damaged corner=SS mode=func
-	  FLAT_CLUSTER=build/signoff/pcv_cluster FLAT_PARTITION=$$partition FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	  FLAT_CLUSTER=$(FLAT_CLUSTER_OUT) FLAT_PARTITION=$$partition FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	    FLOW_VARS=$(FLOW_VARS) sta -no_init -exit -threads 2 scripts/flat_timing.tcl > $(FLAT)/$$run.log 2>&1 &
 	done
 	wait

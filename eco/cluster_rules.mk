@@ -26,7 +26,7 @@ CLUSTER_B_PATH_HOLD_SUM := $(call stamp,$(CLUSTER_B)/3_path_hold.odb,$(CLUSTER_B
 CLUSTER_B_FINAL_SUM := $(call stamp,$(CLUSTER_B)/final.odb,$(CLUSTER_B_SCRIPTS) flow/cluster/final.tcl,$(CLUSTER_B_PATH_HOLD_SUM))
 CLUSTER_B_GDS_SUM := $(call stamp,$(CLUSTER_B)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(CLUSTER_B_VIEWS)/final.gds,$(CLUSTER_B_FINAL_SUM) $(shell klayout -v))
 
-.PHONY: cluster-b cluster-b-constraints cluster-b-rounds cluster-b-equiv cluster-b-signoff
+.PHONY: cluster-b cluster-b-constraints cluster-b-rounds cluster-b-equiv cluster-b-signoff cluster-b-flat-timing cluster-b-scan-shift
 
 cluster-b: $(CLUSTER_B)/final.gds
 cluster-b-constraints: $(CLUSTER_B_SDC)
@@ -104,6 +104,18 @@ cluster-b-equiv: $(CLUSTER_B)/final.odb
 	  signoff run -j $(CLUSTER_B_THREADS) signoff/pcv_cluster_b.toml --only equiv -D database=$$round \
 	    --out build/signoff/pcv_cluster_b.$$round | tail -1
 	done
+
+# flat timing of revision B, from the sign-off folders of both revision B levels, at 943 ps in func mode
+cluster-b-flat-timing:
+	CORE_PERIOD=943 $(MAKE) --no-print-directory flat-timing FLAT=build/flat_b \
+	  FLAT_CLUSTER_OUT=build/signoff/pcv_cluster_b FLAT_PARTITION_OUT=build/signoff/pcv_partition_b
+
+# every chain of revision B's final netlist, through revision B's partition netlist; the chains are
+# revision A's, since the ECO keeps every flop and its order
+cluster-b-scan-shift:
+	python3 scripts/scan_shift.py --level cluster $(CLUSTER_B)/final.v --chains $(CLUSTER)/scan_chains.txt \
+	  --partition $(CLUSTER_B_VIEWS)/final.odb --partition-chains $(PARTITION)/scan_chains.txt \
+	  --work $(OWNCHECK)/scan_shift_cluster_b
 
 cluster-b-signoff: cluster-b
 	signoff run -j $(CLUSTER_B_THREADS) signoff/pcv_cluster_b.toml --out build/signoff/pcv_cluster_b
