@@ -268,3 +268,13 @@ own lines, the diagnosis and what followed.
      - 0
      - 0 (router)
      - 27,426 cells
+   * - :doc:`cluster-b-eco-3`
+     - cluster-b-eco-2's hold round; d5765e3 for the path hold round, the final stage and GDS
+     - cluster, revision B
+     - path hold round routed clean; SIGNOFF PASS at 943 ps (setup +10.6 ps at SS, hold +6.2 ps at FF)
+     - +10.6 (SS, sign-off)
+     - 0
+     - +6.2 (FF, sign-off)
+     - 0
+     - 0 (router); DRC clean; LVS clean
+     - 27,426 cells

@@ -14,6 +14,21 @@ pcv_cluster,synth_cells,12868
 pcv_cluster,throughput_gbps,522.449
 pcv_cluster,timed_endpoints,31303
 pcv_cluster,wire_length_um,579023
+pcv_cluster_b,bench_egress_beats_per_kcycle,1000
+pcv_cluster_b,cell_area_um2,3352.8
+pcv_cluster_b,core_area_um2,162117
+pcv_cluster_b,die_area_um2,166989
+pcv_cluster_b,excepted_endpoints,1264
+pcv_cluster_b,exceptions,13
+pcv_cluster_b,hold_slack_ns,0.006163
+pcv_cluster_b,max_delays_ns,34.829
+pcv_cluster_b,period_ns,0.943
+pcv_cluster_b,power_mw,486.228
+pcv_cluster_b,setup_slack_ns,0.010593
+pcv_cluster_b,synth_cells,12868
+pcv_cluster_b,throughput_gbps,542.948
+pcv_cluster_b,timed_endpoints,31303
+pcv_cluster_b,wire_length_um,579027
 pcv_partition,bench_cycles,3044
 pcv_partition,bench_egress_beats_per_kcycle,1000
 pcv_partition,cell_area_um2,6905.23
