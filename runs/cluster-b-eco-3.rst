@@ -110,7 +110,8 @@ netlist that flat timing reads.
    * - DRC
      - 0 violations of 258 rules on the 346 of 1,728 windows that the deck
        ran on; 446,307 markers in the 18 rules that stock blocks break too
-       are not judged
+       are not judged. A second draw, ``--only drc --seed 2`` (2,473 s), was
+       clean on another 346 windows (448,968 markers in those 18 rules)
      - the same
    * - goals
      - 542.95 Gb/s (at least 542.72), period 0.943 ns
