@@ -209,6 +209,19 @@ registers to the partitions' measured mean register latency at each corner,
 not to the views' midpoint. That needs a new clock tree and route of the
 cluster, and was not run.
 
+Revision A rebuilt with the committed scripts
+---------------------------------------------
+
+a497e03 and d5765e3 changed the scripts of revision A's slew and path hold
+stages after cluster-route-6 ran them, so ``make cluster-gds`` (4 threads,
+beside this run's sign-off) ran both stages again, then the final stage and
+GDS, from cluster-route-5's ``5_5_hold``. The new ``5_6_slew.odb``,
+``5_7_hold.odb``, ``final.odb`` and ``final.def`` are byte for byte the
+signed-off ones (equal SHA-256). The GDS differs only in its header's
+time stamp. The first try of that rebuild was killed by the kernel for
+want of memory: it ran two detailed routes, a partition sign-off and
+six sta sessions side by side.
+
 Open
 ----
 

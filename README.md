@@ -8,7 +8,7 @@ The specification is [doc/interface.rst](doc/interface.rst) (ports and registers
 
 ## Status
 
-The partition `pcv_partition` is signed off at both revisions. At revision A, `signoff run signoff/pcv_partition.toml` gives SIGNOFF PASS on the layout of run [partition-eco-2](runs/partition-eco-2.rst), built by `make all` with the scripts of commit c630b0f. Revision B, made from that database by threshold swaps alone (139 cells, no wire changed), gives SIGNOFF PASS at 943 ps with `signoff run signoff/pcv_partition_b.toml` (run [partition-b-eco-2](runs/partition-b-eco-2.rst)). Both are recorded in `runs/signoff.csv`. The cluster is signed off at revision A: `signoff run signoff/pcv_cluster.toml` gives SIGNOFF PASS on the layout of run [cluster-route-6](runs/cluster-route-6.rst), built by `make cluster-gds` with the scripts of commit 9544ddc (a497e03 changes only a report of the slew stage, and d5765e3 changes the path hold stage only where a trial buffer is taken out, which revision A's run never did). Revision B of the cluster is signed off too: `signoff run signoff/pcv_cluster_b.toml` gives SIGNOFF PASS at 943 ps on the layout of run [cluster-b-eco-3](runs/cluster-b-eco-3.rst), built by `make cluster-b` with the scripts of commit d5765e3. Both are recorded in `runs/signoff.csv`. The partition's RTL is frozen at commit 6e1beb1, at 51.7% utilization on the placed partition and an outline of 157.95 x 105.30 um (1.5 to 1), recorded in [doc/plan.rst](doc/plan.rst) and [runs/partition-route-4.rst](runs/partition-route-4.rst).
+The partition `pcv_partition` is signed off at both revisions. At revision A, `signoff run signoff/pcv_partition.toml` gives SIGNOFF PASS on the layout of run [partition-eco-2](runs/partition-eco-2.rst), built by `make all` with the scripts of commit c630b0f. Revision B, made from that database by threshold swaps alone (139 cells, no wire changed), gives SIGNOFF PASS at 943 ps with `signoff run signoff/pcv_partition_b.toml` (run [partition-b-eco-2](runs/partition-b-eco-2.rst)). Both are recorded in `runs/signoff.csv`. The cluster is signed off at revision A: `signoff run signoff/pcv_cluster.toml` gives SIGNOFF PASS on the layout of run [cluster-route-6](runs/cluster-route-6.rst), built by `make cluster-gds` with the scripts of commit 9544ddc (a497e03 changes only a report of the slew stage, and d5765e3 changes the path hold stage only where a trial buffer is taken out, which revision A's run never did; `make cluster-gds` with the scripts of d5765e3 rebuilt the same database and DEF byte for byte, see [cluster-b-eco-3](runs/cluster-b-eco-3.rst)). Revision B of the cluster is signed off too: `signoff run signoff/pcv_cluster_b.toml` gives SIGNOFF PASS at 943 ps on the layout of run [cluster-b-eco-3](runs/cluster-b-eco-3.rst), built by `make cluster-b` with the scripts of commit d5765e3. Both are recorded in `runs/signoff.csv`. The partition's RTL is frozen at commit 6e1beb1, at 51.7% utilization on the placed partition and an outline of 157.95 x 105.30 um (1.5 to 1), recorded in [doc/plan.rst](doc/plan.rst) and [runs/partition-route-4.rst](runs/partition-route-4.rst).
 
 - **RTL, model and benches.** Both levels are complete, and every bench run passes at both levels. Partition coverage is 100% of lines and branches, and mutants are 28 of 30 and 20 of 20 (commit 6e1beb1 and later). The cluster's are 99.2% and 98.5%, and 28 of 30 and 19 of 20 (sign-off of cluster-route-3). CI runs coverage at both levels.
 - **Partition.** Routed clean, then two ECO rounds on the routed database: the first moves late port-register clock gates and leaves one buffer up the routed tree and repairs on the route stage's parasitics, the second repairs hold on the first round's extraction. Both rounds also time `in_valid` against 60% of the period and a hold band of 40 ps (`constraints/partition_eco.sdc`), which took its setup time in the views from 173.7 to 71.2 ps at SS. Sign-off passes every check in both modes and at SS, TT and FF (setup +1.4 ps at SS, hold +2.3 ps at FF, port skew 44.0 ps, IR drop 0.355%, DRC and LVS clean). Revision B passes with setup +3.2 ps at SS, hold +2.3 ps at FF and an IR drop of 0.365%.
