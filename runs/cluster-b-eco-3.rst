@@ -219,8 +219,8 @@ GDS, from cluster-route-5's ``5_5_hold``. The new ``5_6_slew.odb``,
 ``5_7_hold.odb``, ``final.odb`` and ``final.def`` are byte for byte the
 signed-off ones (equal SHA-256). The GDS differs only in its header's
 time stamp. The first try of that rebuild was killed by the kernel for
-want of memory: it ran two detailed routes, a partition sign-off and
-six sta sessions side by side.
+want of memory (16.5 GB resident) in its detailed route, which ran beside
+revision B's detailed route and the partition's sign-off.
 
 Open
 ----
