@@ -58,6 +58,26 @@ proc load_cluster {{clock_tree_built 0} {parasitics none}} {
   load_cluster_constraints $clock_tree_built
 }
 
+# electrical repair
+# buffer_ports and repair_design pass by nets under case analysis, so with scan_en and scan_mode held
+# at 0 their trees were left unbuffered (scan_en drove 2,777 pins at 98 ns of slew). Both are released
+# while the buffers go in, and held again for timing.
+proc repair_electrical {command args} {
+  set test_inputs [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_inputs
+  $command {*}$args
+  set_case_analysis 0 $test_inputs
+}
+
+# A slew above twice its limit means that a net was passed by, and routing would not mend it.
+proc check_gross_slew {} {
+  set ratio [sta::max_slew_check_slack_limit]
+  if {$ratio < -1.0} {
+    report_check_types -max_slew -violators
+    utl::error FLW 1305 [format "a slew lies %.1f times over its limit after repair" [expr {1.0 - $ratio}]]
+  }
+}
+
 proc partitions {} {
   set found {}
   foreach inst [instances_of pcv_partition] {

@@ -64,7 +64,7 @@ report_clock_balance
 # because long cfg_ and port nets came out of detailed routing at up to 372 ps at SS, above the 320 ps
 # limit and far above the 256 ps that a 20% margin aims for.
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 20
+repair_electrical repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 40
 repair_hold 6
 detailed_placement
@@ -73,7 +73,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 20
+repair_electrical repair_design -slew_margin 40 -cap_margin 20
 repair_hold 6
 detailed_placement
 check_placement -verbose
@@ -87,6 +87,7 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $reports.hold.rpt
 puts "after repair"
 report_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_gross_slew
 report_clock_balance
 report_cells
 

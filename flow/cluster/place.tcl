@@ -10,7 +10,7 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout $library/$cell/$port
 }
-buffer_ports -inputs -outputs
+repair_electrical buffer_ports -inputs -outputs
 
 # port strips
 # The strips beside the partitions carry every ingress and egress bit straight on M4 and M6, so only
@@ -123,7 +123,8 @@ if {![check_setup -verbose]} {
 }
 
 # electrical repair
-repair_design -slew_margin 20 -cap_margin 20
+repair_electrical repair_design -slew_margin 20 -cap_margin 20
+check_gross_slew
 
 # legalisation
 detailed_placement
