@@ -268,6 +268,16 @@ own lines, the diagnosis and what followed.
      - 0
      - 0 (router)
      - 
+   * - :doc:`cluster-route-8`
+     - 365190a; partition views of 248f34a
+     - cluster
+     - from the floorplan on the widened views; levelled (hold at FF -28.7 ps before the hold rounds); stopped in the first hold round on scan_en, which case analysis had left unbuffered (2,777 pins, 98 ns of slew)
+     - +34.2 (flow, levelled)
+     - 0
+     - -28.7 (FF, flow)
+     - 0
+     - 0 (router)
+     - 
    * - :doc:`cluster-b-eco-2`
      - revision B on the final databases of cluster-route-5 and cluster-route-6; 318eb68, a497e03
      - cluster, revision B
