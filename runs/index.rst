@@ -278,6 +278,16 @@ own lines, the diagnosis and what followed.
      - 0
      - 0 (router)
      - 
+   * - :doc:`cluster-route-9`
+     - db3fbc6; partition views of 248f34a
+     - cluster
+     - from the floorplan with the test inputs' trees buffered; global route -11.8 ps at SS after repair on one cfg_held path; one M6 spacing violation at partition 4's east edge survived both reroute rounds in the route session and cleared in a fresh session
+     - -11.8 (flow, global route)
+     - -11.8
+     - -11.0 (FF, flow, global route)
+     - 0
+     - 0 (router, after a fresh reroute session)
+     - 27,962 cells
    * - :doc:`cluster-b-eco-2`
      - revision B on the final databases of cluster-route-5 and cluster-route-6; 318eb68, a497e03
      - cluster, revision B

@@ -19,7 +19,7 @@ Each verdict is from one whole `signoff run`, recorded in `runs/signoff.csv`. Th
 
 Open:
 
-- **Flat timing at FF in func mode**, both revisions (`signoff/pending`): hold -14.6 ps on 15 endpoints of cluster-route-6, 13 of them scan inputs and 2 the ingress `in_valid[7]` and `in_valid[3]` (-6.2 and -3.1 ps). The cause and the fix are in [cluster-b-eco-3](runs/cluster-b-eco-3.rst) and [doc/plan.rst](doc/plan.rst) (Clocking). Since a56bbb7 the functional constraints cut every path from the core scan inputs, which shift mode times. Run [cluster-route-7](runs/cluster-route-7.rst) levelled revision A to the partitions' measured register latency and added the views' missing hold terms at the partition clock pins, and was stopped. Its first hold round, run again with bb08976, passes flat hold at FF (+2.9 ps) but misses flat setup at SS by 26.4 ps on `in_valid[0]`, whose hold buffer the view's missing setup derates hid. Since the latest commits the partition's views carry the derates pin by pin, so the cluster is to be built again from its floorplan on them. Revision B must then be rebuilt on the new database.
+- **Flat timing at FF in func mode**, both revisions (`signoff/pending`): hold -14.6 ps on 15 endpoints of cluster-route-6, 13 of them scan inputs and 2 the ingress `in_valid[7]` and `in_valid[3]` (-6.2 and -3.1 ps). The cause and the fix are in [cluster-b-eco-3](runs/cluster-b-eco-3.rst) and [doc/plan.rst](doc/plan.rst) (Clocking). Since a56bbb7 the functional constraints cut every path from the core scan inputs, which shift mode times. Run [cluster-route-7](runs/cluster-route-7.rst) levelled revision A to the partitions' measured register latency and added the views' missing hold terms at the partition clock pins, and was stopped. Its first hold round, run again with bb08976, passes flat hold at FF (+2.9 ps) but misses flat setup at SS by 26.4 ps on `in_valid[0]`, whose hold buffer the view's missing setup derates hid. Since 248f34a the partition's views carry the derates pin by pin, and the cluster is being built again from its floorplan on them. The first such build, [cluster-route-8](runs/cluster-route-8.rst), stopped in its first hold round: the flow constraints' case analysis on `scan_en` had left its tree unbuffered (2,777 pins, 98 ns of slew). db3fbc6 buffers it, and the next build, [cluster-route-9](runs/cluster-route-9.rst), reached detailed routing with one spacing violation against partition 4's east edge that its reroute rounds did not clear. Revision B must then be rebuilt on the new database.
 - **Clock gate slew.** `make clock-report` fails on both signed-off cluster layouts at `u_cfg_chain/g_stage[6].u_gate/u_icg/CLK`, 162.7 ps at TT against 60 ps ([clock-slew-1](runs/clock-slew-1.rst)). One buffer on its net took it to 69.9 ps in cluster-route-7, and the slew stage now puts two there.
 - **Release 1.0.** No sign-off so far came from one clean `make signoff`. Summed from the stage times of the latest runs, its longest chain (partition A, cluster A, cluster B, cluster B's sign-off) takes about eight to ten hours on this machine, against the five that one session allows. Most of it is detailed routing of the ECO stages and rounds, each of which sweeps the whole block one to four times for a few hundred changed nets, and a second full pass after a pin without access (DRT-1231).
 
