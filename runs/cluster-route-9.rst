@@ -6,6 +6,10 @@ The same build as cluster-route-8 at db3fbc6, in which ``scan_en`` and
 each electrical repair run. ``make cluster-gds CLUSTER_THREADS=14`` from the
 floorplan.
 
+.. image:: cluster-route-9.png
+
+The picture shows the routed database of the fresh reroute session below.
+
 Stages
 ------
 
