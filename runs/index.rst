@@ -298,3 +298,13 @@ own lines, the diagnosis and what followed.
      -
      -
      -
+   * - :doc:`cluster-eco-route-1`
+     - cluster-route-7's levelled database; ECO routing in a session of its own
+     - cluster
+     - first hold round routed with all other wires fixed: 236 nets in 2 sessions at 2 threads, and cluster-route-7's 1037 nets again in 34 min of routing CPU against 5 h 21 min
+     - +3.4 (SS, flow)
+     - 0
+     - -9.3 (FF, flow)
+     -
+     - 0 (router); 0 between spliced and held wires (check_drc)
+     -
