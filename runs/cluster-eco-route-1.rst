@@ -52,7 +52,8 @@ and wires it held, and against VSS; five held nets were released for the
 second. The stage took 34 min 27 s, the routing part 32 min of it: first
 session 19 min 12 s of routing (37 min of CPU), second 6 min (11 min of CPU, its
 11 nets include two long ones), merged check 5 min. The routing session's
-memory peaked at 8.4 GB.
+memory peaked at 8.4 GB. A second run gave the same sessions, wiring and
+timing in 30 min 30 s, 28 min of it routing.
 
 Against the input, 36,290 nets outside the 254 spliced keep exactly the same
 wire codes; instances, placement status, dont_touch, blockages, rows,
@@ -113,3 +114,29 @@ the check runs in boxes of at most 20 by 30 um, in a session that reads the
 block as DEF. Only violations that name a spliced net or a changed cell with
 another net or cell count; the four or five on one spliced net alone are of
 the partition pin kind.
+
+Layout check
+------------
+
+GDS of the input, of the hold stage's output, of cluster-route-7's output and
+of its ECO routed again, each made with ``def2stream.py`` as ``final.gds`` is,
+was clipped on M1 to M7 to the merged check's boxes and checked with the width
+and spacing rules of the platform's ASAP7 deck for V1 to M7. The whole deck ran
+at about one rule a minute on these clips and was stopped. A short merges into
+one polygon in the GDS and shows only in the router's check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - Markers only in the second
+     - Markers only in the first
+   * - input, hold stage
+     - M4.S.5 2, M5.S.5 2
+     - M4.S.5 8, M5.S.5 10
+   * - cluster-route-7, its ECO routed again
+     - M4.S.5 6, M5.S.5 2
+     - M4.S.5 20, M5.S.5 8
+
+The input has 2792 M4.S.5 and 508 M5.S.5 markers in the same boxes, and no
+other rule differs.
