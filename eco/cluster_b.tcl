@@ -388,6 +388,7 @@ if {$repair} {
   # nets of new, moved and resized cells lose their wires
   # A threshold swap keeps the pins, so its nets keep their wires.
   set nets {}
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed_before $name]} {
@@ -396,6 +397,7 @@ if {$repair} {
         continue
       }
     }
+    lappend changed $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -403,94 +405,22 @@ if {$repair} {
       }
     }
   }
-  proc destroy_wires {nets} {
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-  destroy_wires [dict values $nets]
   puts "eco: [dict size $nets] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $reports.congestion.rpt
   global_connect
 
-  # detailed route
-  # The router can find no access to a pin beside a new cell on a net that kept its wires (DRT-1231).
-  # That net is routed again too, and the router starts over.
-  set_routing_layers -signal M2-M7 -clock M5-M7
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-      tee -file $reports.router.log [list detailed_route -output_drc $reports.drc.rpt \
-        -droute_end_iter $router_iterations -verbose 1]
-    }]
-    if {!$failed} {
-      break
-    }
-    set log [open $reports.router.log]
-    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name]
-    close $log
-    if {$attempt == 5 || !$found} {
-      utl::error FLW 1902 "detailed route failed, see $reports.router.log"
-    }
-    set inst [$block findInst [file dirname $pin_name]]
-    set net [[$inst findITerm [file tail $pin_name]] getNet]
-    puts "eco: no access to $pin_name, [$net getName] routed again"
-    set_routing_layers -signal M2-M8 -clock M5-M7
-    global_route -start_incremental
-    destroy_wires [list $net]
-    global_route -end_incremental -allow_congestion
-    set_routing_layers -signal M2-M7 -clock M5-M7
-  }
-  set violations [drt::detailed_route_num_drvs]
-  puts "router violations: $violations"
-
-  # nets left with violations get fresh guides, at most twice, as in the route stage
-  proc violating_nets {report} {
-    set nets {}
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    close $file
-    return [dict values $nets]
-  }
-
-  for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
-    set violating [violating_nets $reports.drc.rpt]
-    if {[llength $violating] == 0} {
-      break
-    }
-    puts "reroute $round: [join [lmap net $violating {$net getName}] {, }]"
-    set_routing_layers -signal M2-M8 -clock M5-M7
-    global_route -start_incremental
-    destroy_wires $violating
-    global_route -end_incremental -allow_congestion
-    set_routing_layers -signal M2-M7 -clock M5-M7
-    detailed_route -output_drc $reports.drc.rpt -droute_end_iter $router_iterations -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    puts "router violations: $violations"
-  }
-
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  puts "unrouted nets: $unrouted"
-  if {$violations > 0 || $unrouted > 0} {
-    write_db $reports-failed.odb
-    utl::error FLW 1903 "routing after the eco is not clean, see $reports-failed.odb"
+  # routing session
+  # A round whose repair changed no cell and left every net its wires starts no session.
+  if {[dict size $nets] > 0 || [dict size [unwired_nets]] > 0} {
+    route_eco_nets $nets $changed $reports
+  } else {
+    puts "eco: no net lost its wires"
   }
 } else {
   puts "eco: no cell moved or added, wires kept"

@@ -20,8 +20,6 @@ set eco_vt_hold_reserve 10
 set eco_mend_cell BUFx2_ASAP7_75t_R
 set eco_mend_setup_cost 45
 
-set router_iterations 64
-
 # what each round may do, switched on by its own file
 set eco_vt_setup 0
 set eco_size_setup 0

@@ -747,16 +747,8 @@ proc unwired_nets {} {
   return $nets
 }
 
-# Nets of new and moved cells lose their wires and are routed again in a session of their own
-# (flow/scripts/eco_route.tcl) on this block written as DEF, in which every other net is a fixed shape.
-# Routed on the whole cluster, as before, the router swept every tile twice in each round whatever the
-# ECO's size: 15 and 12 minutes at 14 threads for cluster-route-7's first hold round. The wiring comes back
-# into this block, which keeps all else it holds.
-# A fixed wire can stand where a new pin has to be reached. The session stops after its sixth iteration,
-# and the nets that its violations name, or that the merged check names, lose their wires and are routed
-# again, at most four rounds in all. The router can find no access to a pin beside a new cell on a net
-# that kept its wires (DRT-1231): that net too is routed again. The database is written once the merged
-# routing is clean.
+# Nets of new and moved cells lose their wires and are routed again. The database is written once the
+# merged routing is clean.
 proc eco_route {before reports} {
   set block [ord::get_db_block]
   set changed {}
@@ -783,7 +775,20 @@ proc eco_route {before reports} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $reports.congestion.rpt
   global_connect
+  route_eco_nets $touched $changed $reports
+  write_db $::env(STAGE_OUTPUT)
+}
 
+# The nets go to a routing session of their own (flow/scripts/eco_route.tcl) on this block written as
+# DEF, in which every other net is a fixed shape. Routed on the whole cluster, as before, the router swept
+# every tile twice in each round whatever the ECO's size: 15 and 12 minutes at 14 threads for
+# cluster-route-7's first hold round. The wiring comes back into this block, which keeps all else it holds.
+# A fixed wire can stand where a new pin has to be reached. The session stops after its sixth iteration,
+# and the nets that its violations name, or that the merged check names around the changed cells and the
+# spliced nets, lose their wires and are routed again, at most four rounds in all. The router can find no
+# access to a pin beside a new cell on a net that kept its wires (DRT-1231): that net too is routed again.
+proc route_eco_nets {nets changed reports} {
+  set block [ord::get_db_block]
   set start [clock seconds]
   set ::env(ECO_DEF) $reports.eco.def
   set ::env(ECO_GUIDES) $reports.eco.guide
@@ -791,7 +796,7 @@ proc eco_route {before reports} {
   set ::env(ECO_WIRES) $reports.eco.wires
   set ::env(ECO_LEFS) $::partition_views/pcv_partition.lef
   # The global router's incremental round takes the wires off some nets beside the changed cells as well.
-  set routing [dict merge $touched [unwired_nets]]
+  set routing [dict merge $nets [unwired_nets]]
   puts "eco: [dict size $routing] nets without wires after global routing"
   set spliced {}
   for {set round 1} {1} {incr round} {
@@ -869,7 +874,6 @@ proc eco_route {before reports} {
     write_db $reports-failed.odb
     utl::error FLW 1808 "$unrouted nets are not routed or not spliced after the eco, see $reports-failed.odb"
   }
-  write_db $::env(STAGE_OUTPUT)
 }
 
 # The router's patches are lost once parasitics are extracted, so the database is written first.
