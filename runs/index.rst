@@ -328,3 +328,13 @@ own lines, the diagnosis and what followed.
      -
      - 0 (router); 0 between spliced and held wires (check_drc)
      -
+   * - :doc:`cluster-b-eco-route-1`
+     - cluster-route-6's final database, revision B views of 248f34a; a622359
+     - cluster, revision B
+     - setup and hold rounds routed in sessions of their own at 4 threads, 631 and 200 s against 4,878 and 2,448 s; the path hold round stopped before routing on a partition bus pin (FLW-1951)
+     - +12.3 (SS, flow, after the hold round)
+     - 0
+     - -0.0 (FF, flow)
+     -
+     - 0 (router); 0 between spliced and held wires (check_drc)
+     - 27,566 cells

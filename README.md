@@ -21,7 +21,7 @@ Open:
 
 - **Flat timing at FF in func mode**, both revisions (`signoff/pending`): hold -14.6 ps on 15 endpoints of cluster-route-6, 13 of them scan inputs and 2 the ingress `in_valid[7]` and `in_valid[3]` (-6.2 and -3.1 ps). The cause and the fix are in [cluster-b-eco-3](runs/cluster-b-eco-3.rst) and [doc/plan.rst](doc/plan.rst) (Clocking). Since a56bbb7 the functional constraints cut every path from the core scan inputs, which shift mode times. Run [cluster-route-7](runs/cluster-route-7.rst) levelled revision A to the partitions' measured register latency and added the views' missing hold terms at the partition clock pins, and was stopped. Its first hold round, run again with bb08976, passes flat hold at FF (+2.9 ps) but misses flat setup at SS by 26.4 ps on `in_valid[0]`, whose hold buffer the view's missing setup derates hid. Since 248f34a the partition's views carry the derates pin by pin, and the cluster is being built again from its floorplan on them. The first such build, [cluster-route-8](runs/cluster-route-8.rst), stopped in its first hold round: the flow constraints' case analysis on `scan_en` had left its tree unbuffered (2,777 pins, 98 ns of slew). db3fbc6 buffers it, and the next build, [cluster-route-9](runs/cluster-route-9.rst), reached detailed routing with one spacing violation against partition 4's east edge that its reroute rounds did not clear. Revision B must then be rebuilt on the new database.
 - **Clock gate slew.** `make clock-report` fails on both signed-off cluster layouts at `u_cfg_chain/g_stage[6].u_gate/u_icg/CLK`, 162.7 ps at TT against 60 ps ([clock-slew-1](runs/clock-slew-1.rst)). One buffer on its net took it to 69.9 ps in cluster-route-7, and the slew stage now puts two there.
-- **Release 1.0.** No sign-off so far came from one clean `make signoff`. Summed from the stage times of the latest runs, its longest chain (partition A, cluster A, cluster B, cluster B's sign-off) takes about eight to ten hours on this machine, against the five that one session allows. Most of it was detailed routing of the ECO stages and rounds, each of which swept the whole block one to four times for a few hundred changed nets. The cluster's ECO stages now route their nets in a session of their own with all other wires fixed ([runs/cluster-eco-route-1.rst](runs/cluster-eco-route-1.rst): cluster-route-7's first hold round in 34 CPU minutes of routing against 5 h 21 min); the partition's rounds still sweep the whole block, and a second full pass follows a pin without access (DRT-1231).
+- **Release 1.0.** No sign-off so far came from one clean `make signoff`. Summed from the stage times of the latest runs, its longest chain (partition A, cluster A, cluster B, cluster B's sign-off) takes about eight to ten hours on this machine, against the five that one session allows. Most of it was detailed routing of the ECO stages and rounds, each of which swept the whole block one to four times for a few hundred changed nets. The cluster's ECO stages now route their nets in a session of their own with all other wires fixed ([runs/cluster-eco-route-1.rst](runs/cluster-eco-route-1.rst): cluster-route-7's first hold round in 34 CPU minutes of routing against 5 h 21 min), and so do revision B's cluster rounds ([runs/cluster-b-eco-route-1.rst](runs/cluster-b-eco-route-1.rst): the setup and hold rounds in 631 and 200 s against 4,878 and 2,448 s at 4 threads). In that run the path hold round stopped before routing, because its endpoint parsing escapes the bus index of a partition pin (FLW-1951). The partition's rounds still sweep the whole block, and a second full pass follows a pin without access (DRT-1231).
 
 Known weaknesses: revision A's setup margin is 1.5 ps at SS at sign-off (`scan_in[160]` into `u_bcast/data[9]`, a path that the new functional constraints no longer time). Three mutants survive the benches, each argued in [doc/verification.rst](doc/verification.rst). Each partition ECO round routes its changes in full detailed-route passes over the whole block, and a pin without access (DRT-1231) costs a second pass. The cluster's ECO stages judge their merged wiring with `check_drc`, which finds about a thousand violations on one net alone on a routed cluster that the router passes, so violations on one spliced net alone are counted but do not stop a stage. Memory timing at every corner is an estimate: the SRAMs have typical views only, and their arcs are scaled by ratios measured on ASAP7's own cells. `write_timing_model` drops every derate, so the partition's views widen each input's checks by what the derates take from its own paths, and their output arcs and the cluster's views carry no OCV.
 
