@@ -235,6 +235,19 @@ the north edge. The ``cfg_`` and ``stat_`` buses run vertically on M7 over
 the partitions and are registered in each channel, so no wire spans more
 than one partition in a cycle.
 
+The ``cfg_held`` flags are the exception. Each passes a single top register
+on its way to ``STATUS.busy`` in the north strip, so the way from a southern
+partition is split into two stages of several partitions each. Ahead of the
+register lies the partition's output arc (507 ps at SS), and behind it only
+the register's clock-to-output and the busy logic (about 200 ps), which
+together differ by about two and a half channel hops of 120 ps at SS. The
+placement stage fixes each flag register in the channel that leaves both
+stages the same margin: the flags of partitions 0 and 1 two channels north
+of their own, those of partitions 2 and 3 one channel north, and the others
+in the channel above their partition. The placer alone had put the flag
+of partition 1 five channels north, 61.5 ps short of setup at SS after the
+clock levelling (:doc:`../runs/cluster-route-9`).
+
 The global router counts the top routing layer as blocked over a block that
 obstructs the layer below it, so the cluster names M8 as its top layer with
 no capacity. M7 then stays open over the partitions and no signal reaches M8.

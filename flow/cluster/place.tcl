@@ -101,12 +101,50 @@ foreach strip $strips {
 }
 puts "place: [llength $port_buffers] port buffers fixed in the strips"
 
+# held flags
+# A partition's cfg_held output is registered in the top and then gathered into STATUS.busy in the north
+# strip, two register stages on one way north over the channels. The partition's output arc (507 ps at
+# SS) less the flag's clock-to-output and the busy logic (about 200 ps) is worth two and a half channel
+# hops of about 120 ps (cluster-route-9), so each flag is fixed in the channel that leaves both stages
+# the same margin. Left to the placer, the flag of partition 1 went five channels north and missed setup
+# by 61.5 ps, and the flag of partition 0 stayed one channel north and left busy at -4.8 ps.
+set arc_hops 2.5
+set partition_list [partitions]
+set north [expr {[llength $partition_list] - 1}]
+set held_flags {}
+foreach inst $partition_list {
+  set index [lsearch $partition_list $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {[[$load getMTerm] getName] ne "D" || ![regexp {^(SDF|DFF)} [[$flop getMaster] getName]]} {
+        continue
+      }
+      set channel [expr {max($index, $index + round(($north - $index - $arc_hops) / 2.0))}]
+      set above [[lindex $partition_list $channel] getBBox]
+      set pin [$iterm getBBox]
+      set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+      set x [expr {[$core xMin] + ([$pin xMin] - [$core xMin]) / $site_width * $site_width}]
+      set rise [expr {[$above yMax] + $halo - [$core yMin]}]
+      set y [expr {[$core yMin] + ($rise + $row_height - 1) / $row_height * $row_height}]
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      lappend held_flags [$flop getName]
+      puts "place: [$flop getName] fixed in channel $channel, above [[lindex $partition_list $channel] getName]"
+    }
+  }
+}
+
 # global placement
 # The partitions leave only M7 above them, so the placer's congestion estimate reads most of the die as
 # overflowed and routability mode only slows it down. The low density spreads the counters and the
 # counter read, which gathers 1,280 counter bits, along the channels.
 global_placement -timing_driven -density 0.4
-foreach name $port_buffers {
+foreach name [concat $port_buffers $held_flags] {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
