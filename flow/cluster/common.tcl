@@ -78,6 +78,16 @@ proc check_gross_slew {} {
   }
 }
 
+# a pin as a timing report names it
+# The database escapes the brackets of an instance name but not those of a bus pin's index, so a
+# partition pin such as in_data[464] matched nothing with every bracket escaped.
+proc report_pin {name} {
+  if {[string first / $name] < 0} {
+    return ""
+  }
+  return [get_pins -quiet [string map {[ \\[ ] \\]} [file dirname $name]]/[file tail $name]]
+}
+
 proc partitions {} {
   set found {}
   foreach inst [instances_of pcv_partition] {
@@ -608,20 +618,115 @@ proc splice_wires {file_name} {
 }
 
 # nets named in a router's violation report, but for the supplies
-proc marker_nets {report} {
-  set block [ord::get_db_block]
+proc violating_nets {report} {
   set nets {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets $name $net
+        dict set nets [$net getName] $net
       }
     }
   }
   close $file
-  return $nets
+  return [dict values $nets]
+}
+
+proc partition_nets_near_violations {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  # each violation: its sources, then its box
+  foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $sources] {
+      set inst [$block findInst [string map {\\ {}} $name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+      }
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set box [$iterm getBBox]
+        if {[microns [$box xMax]] >= $x1 - 1 && [microns [$box xMin]] <= $x2 + 1 &&
+            [microns [$box yMax]] >= $y1 - 1 && [microns [$box yMin]] <= $y2 + 1} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# cells beside a partition
+# A cell in the first site of a strip row lies 0.65 um from the partition's edge, where the router reaches
+# its pin with wire ends close to the partition's obstruction. The two shorts above lay beside two
+# long-wire buffers in such sites. Cells of a violating net that lie within 2 um of a partition move 2 um
+# clear of it before the reroute, and their other nets lose their wires too; in that first route this
+# alone, without the partition pin nets, did not clear the shorts.
+proc move_clear_of_partitions {nets margin} {
+  set block [ord::get_db_block]
+  set partitions [lmap inst [partitions] {$inst getBBox}]
+  set margin [dbu $margin]
+  set moved {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $moved [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      foreach partition $partitions {
+        if {[$box yMax] <= [$partition yMin] || [$box yMin] >= [$partition yMax]} {
+          continue
+        }
+        if {[$box xMin] >= [$partition xMax] && [$box xMin] - [$partition xMax] < $margin - 10} {
+          set x [expr {[$partition xMax] + $margin}]
+        } elseif {[$box xMax] <= [$partition xMin] && [$partition xMin] - [$box xMax] < $margin - 10} {
+          set x [expr {[$partition xMin] - $margin - [$box dx]}]
+        } else {
+          continue
+        }
+        $inst setLocation $x $y
+        dict set moved [$inst getName] $inst
+      }
+    }
+  }
+  if {[dict size $moved] == 0} {
+    return {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  set touched {}
+  foreach inst [dict values $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "cells moved clear of the partitions: [join [dict keys $moved] {, }]"
+  return [dict values $touched]
 }
 
 set eco_check_script [file normalize [file dirname [info script]]/../scripts/eco_check.tcl]
@@ -829,9 +934,14 @@ proc route_eco_nets {nets changed reports} {
       }
       set spliced [dict merge $spliced [splice_wires $reports.eco.wires]]
       if {$violations > 0} {
-        set again [marker_nets $reports.eco.wires.drc.rpt]
+        set report $reports.eco.wires.drc.rpt
+        set again {}
+        foreach net [violating_nets $report] {
+          dict set again [$net getName] $net
+        }
         puts "eco: round $round left $violations violations"
       } else {
+        set report $reports.check.rpt
         lassign [eco_check $reports $spliced $changed] found again
         if {$found > 0 && [dict size $again] == 0} {
           write_db $reports-failed.odb
@@ -846,9 +956,30 @@ proc route_eco_nets {nets changed reports} {
       write_db $reports-failed.odb
       utl::error FLW 1802 "routing after the eco is not clean after $round rounds, see $reports-failed.odb"
     }
-    puts "eco: round $round, [dict size $again] nets routed again: [join [dict keys $again] {, }]"
     set_routing_layers -signal M2-M8 -clock M5-M7
     global_route -start_incremental
+
+    # A short against a partition's edge comes back at the same place on the same guides, because the
+    # partition stays as it is in the session too: net16088 at partition 7's east edge, four rounds in
+    # cluster-route-9's slew stage. As in the route stage, the partition's pin nets beside the violation
+    # are routed again too, and the cells of the named nets that lie within 2 um of a partition move
+    # clear of it.
+    if {[info exists report]} {
+      foreach net [partition_nets_near_violations $report] {
+        dict set again [$net getName] $net
+      }
+      set placed [eco_snapshot]
+      foreach net [move_clear_of_partitions [dict values $again] 2.0] {
+        dict set again [$net getName] $net
+      }
+      dict for {name entry} $placed {
+        if {[lindex $entry 0] ne [[$block findInst $name] getLocation]} {
+          lappend changed $name
+        }
+      }
+      unset report
+    }
+    puts "eco: round $round, [dict size $again] nets routed again: [join [dict keys $again] {, }]"
     foreach net [dict values $again] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -29,7 +29,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set file [open $reports.endpoints.rpt]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^(\S+)\s.*\((VIOLATED|MET)\)\s*$} $line -> name]} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      set pin [report_pin $name]
       if {$pin ne "" && [get_property $pin slack_max] > 50} {
         dict set pins $name $pin
       }
@@ -57,7 +57,7 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 # threshold voltage, and its nets are routed again with the rest.
 # a pin named as in a report, whose instance name may hold brackets escaped in the database
 proc find_iterm {name} {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set pin [report_pin $name]
   if {$pin ne ""} {
     return [sta::sta_to_db_pin $pin]
   }

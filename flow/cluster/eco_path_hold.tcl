@@ -125,7 +125,7 @@ set setup_endpoints {}
 set file [open $reports.setup_endpoints.rpt]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^(\S+)\s.*\((VIOLATED|MET)\)\s*$} $line -> name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [report_pin $name]
     if {$pin eq ""} {
       utl::error FLW 1953 "setup report names $name, which is not a pin"
     }
@@ -189,7 +189,7 @@ set endpoints {}
 set file [open $reports.endpoints.rpt]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^(\S+)\s.*\((VIOLATED|MET)\)\s*$} $line -> name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [report_pin $name]
     if {$pin eq ""} {
       utl::error FLW 1951 "hold report names $name, which is not a pin"
     }

@@ -5,24 +5,7 @@ source [file dirname [info script]]/common.tcl
 # at the same boxes through two reroute rounds, although the written routes of the named nets had no
 # shape there and the partition's pin nets beside them had been routed again (route of cluster-route-5):
 # the router keeps what it has read once. The same round in a new session, on cluster-route-4's failed
-# database, left no violation. The round takes the route stage's own procedures.
-set file [open [file dirname [info script]]/detail_route.tcl]
-set command ""
-foreach line [split [read $file] "\n"] {
-  append command $line "\n"
-  if {[info complete $command]} {
-    if {[regexp {^proc (violating_nets|partition_nets_near_violations|move_clear_of_partitions) } $command]} {
-      eval $command
-    }
-    set command ""
-  }
-}
-close $file
-foreach name {violating_nets partition_nets_near_violations move_clear_of_partitions} {
-  if {[info procs $name] eq ""} {
-    utl::error FLW 1611 "detail_route.tcl has no procedure $name"
-  }
-}
+# database, left no violation.
 
 load_cluster 1
 set block [ord::get_db_block]
