@@ -618,12 +618,16 @@ proc splice_wires {file_name} {
 }
 
 # nets named in a router's violation report, but for the supplies
+# A name can come with the brackets escaped as in the database (counts\[403\]) or without.
 proc violating_nets {report} {
   set nets {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      }
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set nets [$net getName] $net
       }
