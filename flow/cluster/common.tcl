@@ -907,6 +907,10 @@ proc route_eco_nets {nets changed reports} {
   # The global router's incremental round takes the wires off some nets beside the changed cells as well.
   set routing [dict merge $nets [unwired_nets]]
   puts "eco: [dict size $routing] nets without wires after global routing"
+  if {[dict size $routing] == 0} {
+    puts "router violations: 0"
+    return
+  }
   set spliced {}
   for {set round 1} {1} {incr round} {
     write_def $reports.eco.def
