@@ -123,8 +123,9 @@ escapes every bracket of an endpoint's name, and that also escapes the bus
 index of a partition pin. In a probe session the escaped name matched no pin
 and the name with a plain index matched one. No endpoint on a partition pin
 came up in cluster-b-eco-3's path hold round. The fault lies in
-revision A's script and is not fixed here, so no revision B final database,
-GDS, equivalence or sign-off came from this run.
+revision A's script and was not fixed in this run, so no revision B final
+database, GDS, equivalence or sign-off came from it. 9349be9 looks such pins
+up with the instance's brackets escaped and the bus index plain.
 
 ``flow/cluster/eco_hold.tcl`` was run once on ``2_hold.odb`` only as a probe
 of the ``eco_route`` path. It routed 4 nets in one session, cleanly, and wrote

@@ -279,12 +279,12 @@ own lines, the diagnosis and what followed.
      - 0 (router)
      - 
    * - :doc:`cluster-route-9`
-     - db3fbc6; partition views of 248f34a
+     - db3fbc6, ECO stages at 0573c70; partition views of 248f34a
      - cluster
-     - from the floorplan with the test inputs' trees buffered; global route -11.8 ps at SS after repair on one cfg_held path; one M6 spacing violation at partition 4's east edge survived both reroute rounds in the route session and cleared in a fresh session
-     - -11.8 (flow, global route)
-     - -11.8
-     - -11.0 (FF, flow, global route)
+     - from the floorplan with the test inputs' trees buffered; one M6 spacing violation at partition 4's east edge survived both reroute rounds in the route session and cleared in a fresh session; levelling took the cfg_held path of a misplaced flag register to -61.5 ps at SS; the slew stage stopped on a short at partition 7's east edge
+     - -62.4 (flow, second hold round)
+     - -84.1
+     - -14.5 (FF, flow, second hold round)
      - 0
      - 0 (router, after a fresh reroute session)
      - 27,962 cells
