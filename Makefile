@@ -13,6 +13,7 @@ PARTITION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 PARTITION_SDC := constraints/partition_flow.sdc
 TIMING_INPUTS := $(PARTITION_SDC) constraints/partition_common.sdc /opt/signoff/sdc.tcl
 FLOW_VARS := $(PARTITION)/flow_vars.tcl
+ECO_ROUTING := flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl
 
 # synthesis by ORFS
 # The platform assigns DONT_USE_CELLS, so only make's command line can add DFFHQx4, which has no scan twin.
@@ -47,8 +48,8 @@ PICTURE_SUM := $(call stamp,$(PARTITION)/place.png,flow/scripts/picture.py,$(PLA
 CTS_SUM := $(call stamp,$(PARTITION)/4_cts.odb,flow/scripts/common.tcl flow/scripts/cts.tcl flow/partition/cts.tcl flow/partition/repair.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(PLACE_SUM))
 GRT_SUM := $(call stamp,$(PARTITION)/5_1_grt.odb,flow/scripts/common.tcl flow/scripts/global_route.tcl flow/partition/route.tcl flow/partition/repair.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(CTS_SUM))
 ROUTE_SUM := $(call stamp,$(PARTITION)/5_2_route.odb,flow/scripts/common.tcl flow/scripts/detail_route.tcl flow/partition/route.tcl,$(GRT_SUM))
-ECO_SUM := $(call stamp,$(PARTITION)/5_3_eco.odb,flow/scripts/common.tcl flow/scripts/eco.tcl flow/partition/route.tcl flow/partition/eco.tcl $(TIMING_INPUTS) constraints/partition_eco.sdc,$(ROUTE_SUM))
-HOLD_SUM := $(call stamp,$(PARTITION)/5_4_hold.odb,flow/scripts/common.tcl flow/scripts/eco.tcl flow/partition/route.tcl flow/partition/eco_hold.tcl $(TIMING_INPUTS) constraints/partition_eco.sdc,$(ECO_SUM))
+ECO_SUM := $(call stamp,$(PARTITION)/5_3_eco.odb,flow/scripts/common.tcl flow/scripts/eco.tcl $(ECO_ROUTING) flow/partition/route.tcl flow/partition/eco.tcl $(TIMING_INPUTS) constraints/partition_eco.sdc,$(ROUTE_SUM))
+HOLD_SUM := $(call stamp,$(PARTITION)/5_4_hold.odb,flow/scripts/common.tcl flow/scripts/eco.tcl $(ECO_ROUTING) flow/partition/route.tcl flow/partition/eco_hold.tcl $(TIMING_INPUTS) constraints/partition_eco.sdc,$(ECO_SUM))
 FINAL_SUM := $(call stamp,$(PARTITION)/final.odb,flow/scripts/common.tcl flow/scripts/final.tcl scripts/clock_report.tcl $(TIMING_INPUTS),$(HOLD_SUM))
 GDS_SUM := $(call stamp,$(PARTITION)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py,$(FINAL_SUM) $(shell klayout -v))
 LEF_SUM := $(call stamp,$(PARTITION)/pcv_partition.lef,flow/scripts/common.tcl flow/scripts/abstract.tcl,$(FINAL_SUM))

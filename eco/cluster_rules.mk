@@ -12,7 +12,7 @@ CLUSTER_B_LOGS = $(CLUSTER_B)/logs
 CLUSTER_B_VARS = $(CLUSTER_B)/flow_vars.tcl
 CLUSTER_B_OPENROAD = openroad -no_init -exit -threads $(CLUSTER_B_THREADS)
 CLUSTER_B_SDC = $(CLUSTER_B)/constraints/cluster_flow.sdc
-CLUSTER_B_SCRIPTS := flow/scripts/common.tcl flow/cluster/common.tcl
+CLUSTER_B_SCRIPTS := flow/scripts/common.tcl flow/scripts/eco_common.tcl flow/cluster/common.tcl
 CLUSTER_B_ECO := $(CLUSTER_B_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl
 CLUSTER_B_ROUND_FILES := $(CLUSTER_B_ECO) eco/cluster_b.tcl eco/cluster_settings.tcl flow/cluster/partition_hold.tcl
 CLUSTER_B_VIEW_FILES = $(CLUSTER_B_VIEWS)/pcv_partition.lef $(CLUSTER_B_VIEWS)/pcv_partition_SS.lib \

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/scripts/common.tcl
+source [file dirname [info script]]/../flow/scripts/eco_common.tcl
 
 load_clocked_input
 set block [ord::get_db_block]
@@ -281,12 +282,14 @@ if {$repair} {
 
   # nets of new, moved and wider cells lose their wires
   set nets {}
+  set edited {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed_before $name] &&
         [dict get $placed_before $name] eq [list [$inst getLocation] [[$inst getMaster] getWidth]]} {
       continue
     }
+    lappend edited $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -294,59 +297,16 @@ if {$repair} {
       }
     }
   }
-  proc destroy_wires {nets} {
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-  destroy_wires [dict values $nets]
   puts "eco: [dict size $nets] nets routed again"
   global_route -end_incremental -congestion_report_file $reports.congestion.rpt
   global_connect
-
-  # The router can find no access to a pin beside a new cell on a net that kept its wires (DRT-1231).
-  # That net is routed again too, and the router starts over.
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-      tee -file $reports.router.log [list detailed_route -output_drc $reports.drc.rpt \
-        -droute_end_iter $router_iterations -verbose 1]
-    }]
-    if {!$failed} {
-      break
-    }
-    set log [open $reports.router.log]
-    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name]
-    close $log
-    if {$attempt == 5 || !$found} {
-      utl::error FLW 812 "detailed route failed, see $reports.router.log"
-    }
-    set inst [$block findInst [file dirname $pin_name]]
-    set net [[$inst findITerm [file tail $pin_name]] getNet]
-    puts "eco: no access to $pin_name, [$net getName] routed again"
-    global_route -start_incremental
-    destroy_wires [list $net]
-    global_route -end_incremental
-  }
-  set violations [drt::detailed_route_num_drvs]
-  puts "router violations: $violations"
-
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  puts "unrouted nets: $unrouted"
-  if {$violations > 0 || $unrouted > 0} {
-    write_db $reports-failed.odb
-    utl::error FLW 813 "routing after the eco is not clean, see $reports-failed.odb"
-  }
+  route_eco_nets $nets $edited $reports
 } else {
   puts "eco: no cell moved or added, wires kept"
 }

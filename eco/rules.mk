@@ -7,7 +7,8 @@ B_THREADS := 4
 B_OPENROAD := openroad -no_init -exit -threads $(B_THREADS)
 B_SDC := $(PARTITION_B)/constraints/partition_flow.sdc
 B_FLOW_VARS := $(PARTITION_B)/flow_vars.tcl
-B_ROUND_FILES := flow/scripts/common.tcl flow/partition/route.tcl flow/partition/repair.tcl eco/partition_b.tcl eco/settings.tcl
+B_ROUND_FILES := flow/scripts/common.tcl $(ECO_ROUTING) flow/partition/route.tcl flow/partition/repair.tcl eco/partition_b.tcl \
+  eco/settings.tcl
 
 B_CONSTRAINTS_SUM := $(call stamp,$(B_SDC),$(wildcard constraints/partition_*.sdc) eco/period.patch /opt/signoff/sdc.tcl,)
 B_START_SUM := $(call stamp,$(PARTITION_B)/0_start.odb,eco/start.tcl,$(FINAL_SUM) $(OPENROAD_VERSION))

@@ -89,7 +89,7 @@ endef
 # every arc, so the model reads a copy that leaves the clocks undriven.
 # $(call handoff_cluster_views,ID,PARTITION_ID)
 define handoff_cluster_views
-$(1)_HANDOFF_VIEW_SUMS := $(foreach corner,$(HANDOFF_CORNERS),$$(call stamp,$($(1)_FOLDER)/handoff_work/pcv_cluster_$(corner).lib,flow/scripts/common.tcl flow/cluster/common.tcl flow/handoff/cluster_view.tcl $(CLUSTER_CONSTRAINTS) $($(2)_FOLDER)/handoff_work/pcv_partition_$(corner).lib.sha256,$$($(1)_HANDOFF_NETLIST_SUM) $(corner)))
+$(1)_HANDOFF_VIEW_SUMS := $(foreach corner,$(HANDOFF_CORNERS),$$(call stamp,$($(1)_FOLDER)/handoff_work/pcv_cluster_$(corner).lib,flow/scripts/common.tcl flow/scripts/eco_common.tcl flow/cluster/common.tcl flow/handoff/cluster_view.tcl $(CLUSTER_CONSTRAINTS) $($(2)_FOLDER)/handoff_work/pcv_partition_$(corner).lib.sha256,$$($(1)_HANDOFF_NETLIST_SUM) $(corner)))
 $(1)_HANDOFF_SDC_SUMS := $(foreach mode,$(HANDOFF_MODES),$$(call stamp,$($(1)_FOLDER)/handoff_work/pcv_cluster_$(mode).sdc,flow/scripts/common.tcl flow/handoff/constraints.tcl $(CLUSTER_CONSTRAINTS) $(HANDOFF_CORNERS:%=$($(2)_FOLDER)/handoff_work/pcv_partition_%.lib.sha256),$$($(1)_HANDOFF_NETLIST_SUM) $(mode)))
 
 $($(1)_FOLDER)/handoff_work/model/cluster_func.sdc: constraints/cluster_func.sdc constraints/cluster_common.sdc

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 load_clocked_input
 read_sdc [file join [file dirname [info script]] .. .. constraints partition_eco.sdc]
@@ -18,11 +19,7 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# places and pins before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [eco_snapshot]
 
 # repair on the routed parasitics
 # Cells that were already placed stay locked, so that only new and resized cells move.
@@ -251,11 +248,13 @@ check_placement -verbose
 
 # nets of new, moved and resized cells lose their wires
 set touched $rewired
+set edited {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  lappend edited $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -263,60 +262,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-proc destroy_wires {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-destroy_wires [dict values $touched]
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 global_connect
 
-# detailed route of the touched nets
-# The router can find no access to a pin beside a new cell on a net that kept its wires (DRT-1231).
-# That net is routed again too, and the router starts over.
-for {set round 1} {1} {incr round} {
-  set failed [catch {
-    tee -file $reports.router.log [list detailed_route -output_drc $reports.drc.rpt \
-      -droute_end_iter $router_iterations -verbose 1]
-  }]
-  if {!$failed} {
-    break
-  }
-  set log [open $reports.router.log]
-  set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name]
-  close $log
-  if {$round == 5 || !$found} {
-    utl::error FLW 802 "detailed route failed, see $reports.router.log"
-  }
-  set inst [$block findInst [file dirname $pin_name]]
-  set net [[$inst findITerm [file tail $pin_name]] getNet]
-  puts "eco: no access to $pin_name, [$net getName] routed again"
-  global_route -start_incremental
-  destroy_wires [list $net]
-  global_route -end_incremental
-}
-set violations [drt::detailed_route_num_drvs]
-puts "router violations: $violations"
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "unrouted nets: $unrouted"
-if {$violations > 0 || $unrouted > 0} {
-  write_db $reports-failed.odb
-  utl::error FLW 801 "routing after the eco is not clean, see $reports-failed.odb"
-}
+# The touched nets are routed in sessions of their own, with every other net held fixed. Routed over the
+# whole partition, each of the two ECO stages took about 47 minutes at 8 threads.
+route_eco_nets $touched $edited $reports
 write_db $::env(STAGE_OUTPUT)
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)

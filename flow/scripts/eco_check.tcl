@@ -8,7 +8,7 @@ foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
 read_def $::env(ECO_DEF)
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers {*}$::env(ECO_LAYERS)
 
 set file [open $::env(ECO_BOXES)]
 set boxes [split [string trim [read $file]] "\n"]

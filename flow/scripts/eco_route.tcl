@@ -153,7 +153,7 @@ close $file
 close $guides
 read_guides $::env(ECO_WIRES).guide
 
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers {*}$::env(ECO_LAYERS)
 detailed_route \
   -output_drc $::env(ECO_WIRES).drc.rpt \
   -droute_end_iter 6 \
