@@ -53,76 +53,103 @@ check_step() {
   fi
 }
 
-skipped() {
-  echo "FAIL $1: not run, since $2 failed" >> "$results"
+# wait_for NAME: until step NAME has ended, whatever its status
+wait_for() {
+  until [ -f "$out/$1.rc" ]; do
+    sleep 20
+  done
 }
+
+# Each branch starts as soon as its inputs exist, so that the two long sign-off runs of the clusters
+# overlap. Thread counts: partition B 4, cluster A 8, partition sign-offs 3 each, cluster sign-offs 6 each,
+# cluster B 4; at most 15 run at once but for the few minutes of an equivalence run.
+rm -f "$out"/*.rc
 
 # revision A of the partition, and the cluster's synthesis, which takes the partitions as black boxes
 step partition make all &
 step cluster-synth make synth-cluster &
 wait
 
-# revision B of the partition and the cluster's back end beside partition A's sign-off
 if ok partition; then
-  step partition-b make partition-b &
+  # revision B of the partition, its sign-off and its rounds' equivalence
+  (
+    step partition-b make partition-b
+    if ok partition-b; then
+      signoff_step signoff-partition-b pcv_partition_b 3 &
+      check_step partition-b-equiv make partition-b-equiv &
+      wait
+    fi
+  ) &
+
+  # partition A's sign-off, then the own checks that read partition A alone
+  (
+    signoff_step signoff-partition pcv_partition 3
+    check_step reset-xcheck make reset-xcheck
+    check_step scan-shift make scan-shift
+    check_step check-floorplan make check-floorplan
+  ) &
+
+  # cluster A, its sign-off, flat timing and chains; then cluster B on partition B's views
   if ok cluster-synth; then
-    step cluster make cluster-gds CLUSTER_THREADS=8 &
+    (
+      step cluster make cluster-gds CLUSTER_THREADS=8
+      if ok cluster; then
+        (
+          signoff_step signoff-cluster pcv_cluster 6
+          wait_for signoff-partition
+          if ok signoff-partition && ok signoff-cluster; then
+            check_step flat-timing make flat-timing
+          fi
+          check_step scan-shift-cluster make scan-shift-cluster
+        ) &
+        wait_for partition-b
+        if ok partition-b; then
+          # Revision A's cluster stamps are written in a folder of their own, so that this goal leaves them alone.
+          step cluster-b make cluster-b CLUSTER_BUILD=build/pcv_cluster_b/a_stamps
+          if ok cluster-b; then
+            check_step cluster-b-equiv make cluster-b-equiv CLUSTER_BUILD=build/pcv_cluster_b/a_stamps &
+            (
+              signoff_step signoff-cluster-b pcv_cluster_b 6
+              wait_for signoff-partition-b
+              if ok signoff-partition-b && ok signoff-cluster-b; then
+                check_step flat-timing-b make cluster-b-flat-timing CLUSTER_BUILD=build/pcv_cluster_b/a_stamps
+              fi
+              check_step scan-shift-cluster-b make cluster-b-scan-shift CLUSTER_BUILD=build/pcv_cluster_b/a_stamps
+            ) &
+          fi
+        fi
+        wait
+      fi
+    ) &
   fi
-  signoff_step signoff-partition pcv_partition 3 &
   wait
-else
-  skipped partition-b partition
-  skipped cluster partition
 fi
 
-# revision B of the cluster beside the sign-off of cluster A and partition B
-if ok partition-b; then
-  signoff_step signoff-partition-b pcv_partition_b 3 &
-  check_step partition-b-equiv make partition-b-equiv &
-fi
-if ok cluster && ok partition-b; then
-  # Revision A's cluster stamps are written in a folder of their own, so that this goal leaves them alone.
-  step cluster-b make cluster-b CLUSTER_BUILD=build/pcv_cluster_b/a_stamps &
-fi
-if ok cluster; then
-  signoff_step signoff-cluster pcv_cluster 6 &
-fi
-wait
-if ok cluster-b; then
-  check_step cluster-b-equiv make cluster-b-equiv CLUSTER_BUILD=build/pcv_cluster_b/a_stamps &
-  signoff_step signoff-cluster-b pcv_cluster_b 6 &
-  wait
-else
-  skipped cluster-b "cluster or partition-b"
+# own checks on all four layouts, and the hand-off views of both levels and revisions
+if ok partition && ok partition-b && ok cluster && ok cluster-b; then
+  check_step clock-report make clock-report
+  check_step clock-report-cases make clock-report-cases
+  check_step targets make targets
+  check_step targets-cases make targets-cases
+  check_step handoff make --jobs=4 handoff
 fi
 
-# own checks, on the layouts and the sign-off folders
-check_step reset-xcheck make reset-xcheck
-check_step scan-shift make scan-shift
-check_step check-floorplan make check-floorplan
-check_step clock-report make clock-report
-check_step clock-report-cases make clock-report-cases
-check_step targets make targets
-check_step targets-cases make targets-cases
-if ok signoff-partition && ok signoff-cluster; then
-  check_step flat-timing make flat-timing &
-  check_step scan-shift-cluster make scan-shift-cluster &
-  wait
-else
-  skipped flat-timing "a sign-off run of revision A"
-  skipped scan-shift-cluster "a sign-off run of revision A"
-fi
-if ok signoff-partition-b && ok signoff-cluster-b; then
-  check_step flat-timing-b make cluster-b-flat-timing CLUSTER_BUILD=build/pcv_cluster_b/a_stamps &
-  check_step scan-shift-cluster-b make cluster-b-scan-shift CLUSTER_BUILD=build/pcv_cluster_b/a_stamps &
-  wait
-else
-  skipped flat-timing-b "a sign-off run of revision B"
-  skipped scan-shift-cluster-b "a sign-off run of revision B"
-fi
-
-# hand-off views of both levels and revisions
-check_step handoff make handoff
+# every step that should have run and did not
+for name in partition cluster-synth partition-b cluster cluster-b; do
+  [ -f "$out/$name.rc" ] || echo "FAIL $name: not run, since a step before it failed" >> "$results"
+done
+for name in signoff-partition signoff-partition-b signoff-cluster signoff-cluster-b; do
+  [ -f "$out/$name.rc" ] || echo "SIGNOFF ERROR ${name#signoff-}: not run, since a step before it failed" >> "$results"
+done
+for name in partition-b-equiv cluster-b-equiv reset-xcheck scan-shift check-floorplan flat-timing flat-timing-b \
+    scan-shift-cluster scan-shift-cluster-b clock-report clock-report-cases targets targets-cases handoff; do
+  [ -f "$out/$name.rc" ] || echo "FAIL $name: not run, since a step before it failed" >> "$results"
+done
+for name in partition cluster-synth partition-b cluster cluster-b; do
+  if [ -f "$out/$name.rc" ] && ! ok "$name"; then
+    echo "FAIL $name, see $out/$name.log" >> "$results"
+  fi
+done
 
 echo "wall time by step:"
 cat "$times"
