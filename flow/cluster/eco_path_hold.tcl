@@ -61,6 +61,23 @@ proc own_buffers {iterm} {
   return $found
 }
 
+# Revision B keeps every cell of revision A where it stands ([frozen] placement), and a wider cell can
+# move when it is legalised: in run signoff-all-1 revision B's path hold round grew revision A's
+# hold_eco_1_419208 from HB2xp67 to HB3xp67, legalisation moved it 0.108 um, and sign-off failed [frozen].
+# In revision B, whose rounds name revision A's cells in START_CELLS, those cells change only their
+# threshold here, and hold comes from new buffers instead. Revision A's round is unchanged.
+set keep_size {}
+if {[info exists ::env(START_CELLS)]} {
+  set file [open $::env(START_CELLS)]
+  while {[gets $file line] >= 0} {
+    dict set keep_size [lindex $line 0] 1
+  }
+  close $file
+}
+proc resizable {inst} {
+  return [expr {![dict exists $::keep_size [$inst getName]]}]
+}
+
 proc hold_size {master} {
   if {![regexp {^(HB\dxp67)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
     return ""
@@ -154,7 +171,7 @@ foreach {name pin} $setup_endpoints {
       if {$vt ne "SL"} {
         lappend trials ${size}_ASAP7_75t_SL
       }
-      if {$position > 0} {
+      if {$position > 0 && [resizable $inst]} {
         lappend trials [lindex $hold_sizes [expr {$position - 1}]]_ASAP7_75t_$vt
       }
       foreach smaller $trials {
@@ -223,7 +240,7 @@ foreach {name pin} $endpoints {
     foreach inst $buffers {
       set master [[$inst getMaster] getName]
       set position [lsearch $hold_sizes [lindex [hold_size $master] 0]]
-      if {$position < 0 || $position == [llength $hold_sizes] - 1} {
+      if {$position < 0 || $position == [llength $hold_sizes] - 1 || ![resizable $inst]} {
         continue
       }
       set larger [lindex $hold_sizes [expr {$position + 1}]]_ASAP7_75t_SL
