@@ -107,5 +107,15 @@ The slew stage sized no cell, so no net lost its wires, and the routing
 session failed on an empty guide file (GRT-0253). Since 0de59ea a stage
 with nothing to route starts no session.
 
-Not run at the time of this record: sign-off, flat timing and the own
-checks on this database.
+Sign-off
+--------
+
+``signoff run -j9 signoff/pcv_cluster.toml --record`` was started on this
+database at 0de59ea, beside the sign-off of revision B built from it
+(:doc:`cluster-b-eco-4`). Every check that had reported when the machine
+stopped had passed, through ``sdc`` after 1,606 s; the run was cut off
+before the layout checks (``drc`` and the rest) and gave no verdict. No
+figure of it was recorded in ``runs/signoff.csv``. Flat timing and the own
+checks were not run on this database. The database itself was lost with the
+machine, and revision A was built again from the committed files by
+:doc:`signoff-all-1`.

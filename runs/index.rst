@@ -338,3 +338,33 @@ own lines, the diagnosis and what followed.
      -
      - 0 (router); 0 between spliced and held wires (check_drc)
      - 27,566 cells
+   * - :doc:`cluster-route-10`
+     - 9349be9 from placement, resumed at 9ac2196 and 0de59ea; partition views of 248f34a
+     - cluster
+     - from placement with the cfg_held flags fixed in their channels; routed clean, ECO stages in 28 min; sign-off started and cut off by a machine stop with every reported check passed; database lost
+     - +15.4 (flow, final)
+     - 0
+     - +6.0 (FF, flow)
+     - 0
+     - 0 (router)
+     - 25,682 cells
+   * - :doc:`cluster-b-eco-4`
+     - 0de59ea; final database of cluster-route-10, revision B views of 248f34a
+     - cluster, revision B
+     - setup round only (13 cells); sign-off cut off by a machine stop with every reported check passed; database lost
+     - +24.8 (flow, 943 ps)
+     - 0
+     - +6.0 (FF, flow)
+     -
+     - 0 (router)
+     - 25,682 cells
+   * - :doc:`signoff-all-1`
+     - 2fb4724 (make signoff in a work tree, partition routed by make route at bed1025); cluster B rebuilt from its path hold round at bf27f45
+     - both, revisions A and B
+     - all four layouts from the committed files, every own check passing; cluster B's first sign-off failed [frozen] placement on a widened hold buffer of revision A, fixed and signed off again
+     - +6.1 / +5.3 partition, +29.0 / +30.2 cluster (sign-off, A / B)
+     - 0
+     - +6.0 (FF, sign-off, every configuration); flat +6.0 (A) and +6.0 (B)
+     - 0
+     - 0 (sign-off deck, sampled windows)
+     - 49,527 / 26,888 cells
