@@ -18,61 +18,8 @@ proc report_round {label} {
 report_round "before eco"
 
 # cells of revision A
-# Fill, taps, decaps and the partitions are not counted, so the limit is 5% of the top's logic cells.
-proc counted {master} {
-  return [expr {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
-}
-
-set start {}
-set input [open $::env(START_CELLS)]
-while {[gets $input line] >= 0} {
-  lassign $line name master x y
-  dict set start $name [list $master $x $y]
-}
-close $input
-set limit [expr {int($eco_touch_limit * [dict size $start])}]
-
-proc touched_instances {} {
-  set touched {}
-  set present {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![counted $master]} {
-      continue
-    }
-    set name [$inst getName]
-    dict set present $name 1
-    set now [list [$master getName] {*}[$inst getLocation]]
-    if {![dict exists $::start $name] || [dict get $::start $name] ne $now} {
-      lappend touched $name
-    }
-  }
-  dict for {name cell} $::start {
-    if {![dict exists $present $name]} {
-      lappend touched $name
-    }
-  }
-  return $touched
-}
-
-proc report_vt_share {} {
-  set total 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[counted $master]} {
-      incr total
-      if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        incr slvt
-      }
-    }
-  }
-  set share [expr {100.0 * $slvt / $total}]
-  puts [format "eco: %d of %d cells SLVT, %.1f%%" $slvt $total $share]
-  if {$share > $::eco_slvt_limit} {
-    utl::error FLW 1901 [format "SLVT share %.1f%% is over %g%%" $share $::eco_slvt_limit]
-  }
-}
+source [file dirname [info script]]/revision_a.tcl
+load_revision_a
 
 # threshold swaps
 # R, L and SL cells of one size share a footprint and pins, so a swap keeps placement and wires. Clock
@@ -345,11 +292,7 @@ if {$repair} {
   }
 
   # The limit is checked here too, so that a round over it stops before the router.
-  set touched [touched_instances]
-  puts "eco: [llength $touched] of [dict size $start] cells touched before routing, limit $limit"
-  if {[llength $touched] > $limit} {
-    utl::error FLW 1905 "[llength $touched] touched cells are over the limit of $limit"
-  }
+  check_touched "before routing" 1905
 
   # New cells keep a site free on either side, because one that abuts an old cell can leave a pin of that
   # cell without an access point for the router (DRT-1231).
@@ -427,12 +370,8 @@ if {$repair} {
 }
 
 # the customer's limits, over all rounds
-set touched [touched_instances]
-puts "eco: [llength $touched] of [dict size $start] cells touched since revision A, limit $limit"
-report_vt_share
-if {[llength $touched] > $limit} {
-  utl::error FLW 1904 "[llength $touched] touched cells are over the limit of $limit"
-}
+check_touched "since revision A" 1906
+report_vt_share 1901
 write_db $::env(STAGE_OUTPUT)
 
 # A round that kept every wire keeps the extraction of the one before.

@@ -14,13 +14,13 @@ CLUSTER_B_OPENROAD = openroad -no_init -exit -threads $(CLUSTER_B_THREADS)
 CLUSTER_B_SDC = $(CLUSTER_B)/constraints/cluster_flow.sdc
 CLUSTER_B_SCRIPTS := flow/scripts/common.tcl flow/scripts/eco_common.tcl flow/cluster/common.tcl
 CLUSTER_B_ECO := $(CLUSTER_B_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl
-CLUSTER_B_ROUND_FILES := $(CLUSTER_B_ECO) eco/cluster_b.tcl eco/cluster_settings.tcl flow/cluster/partition_hold.tcl
+CLUSTER_B_ROUND_FILES := $(CLUSTER_B_ECO) eco/cluster_b.tcl eco/revision_a.tcl eco/cluster_settings.tcl flow/cluster/partition_hold.tcl
 CLUSTER_B_VIEW_FILES = $(CLUSTER_B_VIEWS)/pcv_partition.lef $(CLUSTER_B_VIEWS)/pcv_partition_SS.lib \
   $(CLUSTER_B_VIEWS)/pcv_partition_FF.lib $(CLUSTER_B_VIEWS)/register_latency_SS.tcl $(CLUSTER_B_VIEWS)/register_latency_FF.tcl
 CLUSTER_B_ROUNDS := 1_setup 2_hold 3_path_hold
 
 CLUSTER_B_CONSTRAINTS_SUM := $(call stamp,$(CLUSTER_B_SDC),$(wildcard constraints/cluster_*.sdc) eco/cluster_flow.patch /opt/signoff/sdc.tcl,)
-CLUSTER_B_START_SUM := $(call stamp,$(CLUSTER_B)/0_start.odb,eco/start.tcl $(CLUSTER_B_FROM)/final.odb $(CLUSTER_B_FROM)/final.spef $(CLUSTER)/1_synth.v $(CLUSTER)/flow_vars.tcl,$(OPENROAD_VERSION))
+CLUSTER_B_START_SUM := $(call stamp,$(CLUSTER_B)/0_start.odb,eco/start.tcl eco/revision_a.tcl $(CLUSTER_B_FROM)/final.odb $(CLUSTER_B_FROM)/final.spef $(CLUSTER)/1_synth.v $(CLUSTER)/flow_vars.tcl,$(OPENROAD_VERSION))
 CLUSTER_B_SETUP_SUM := $(call stamp,$(CLUSTER_B)/1_setup.odb,$(CLUSTER_B_ROUND_FILES) eco/cluster_round_setup.tcl $(CLUSTER_B_VIEW_FILES),$(CLUSTER_B_START_SUM) $(CLUSTER_B_CONSTRAINTS_SUM))
 CLUSTER_B_HOLD_SUM := $(call stamp,$(CLUSTER_B)/2_hold.odb,$(CLUSTER_B_ROUND_FILES) eco/cluster_round_hold.tcl,$(CLUSTER_B_SETUP_SUM))
 CLUSTER_B_PATH_HOLD_SUM := $(call stamp,$(CLUSTER_B)/3_path_hold.odb,$(CLUSTER_B_ECO) flow/cluster/eco_path_hold.tcl flow/cluster/partition_hold.tcl $(CLUSTER_B_VIEW_FILES),$(CLUSTER_B_HOLD_SUM))

@@ -7,11 +7,11 @@ B_THREADS := 4
 B_OPENROAD := openroad -no_init -exit -threads $(B_THREADS)
 B_SDC := $(PARTITION_B)/constraints/partition_flow.sdc
 B_FLOW_VARS := $(PARTITION_B)/flow_vars.tcl
-B_ROUND_FILES := flow/scripts/common.tcl $(ECO_ROUTING) flow/partition/route.tcl flow/partition/repair.tcl eco/partition_b.tcl \
+B_ROUND_FILES := flow/scripts/common.tcl $(ECO_ROUTING) flow/partition/route.tcl flow/partition/repair.tcl eco/partition_b.tcl eco/revision_a.tcl \
   eco/settings.tcl
 
 B_CONSTRAINTS_SUM := $(call stamp,$(B_SDC),$(wildcard constraints/partition_*.sdc) eco/period.patch /opt/signoff/sdc.tcl,)
-B_START_SUM := $(call stamp,$(PARTITION_B)/0_start.odb,eco/start.tcl,$(FINAL_SUM) $(OPENROAD_VERSION))
+B_START_SUM := $(call stamp,$(PARTITION_B)/0_start.odb,eco/start.tcl eco/revision_a.tcl,$(FINAL_SUM) $(OPENROAD_VERSION))
 B_VT_SUM := $(call stamp,$(PARTITION_B)/1_vt.odb,$(B_ROUND_FILES) eco/round_vt.tcl,$(B_START_SUM) $(B_CONSTRAINTS_SUM))
 B_SIZE_SUM := $(call stamp,$(PARTITION_B)/2_size.odb,$(B_ROUND_FILES) eco/round_size.tcl,$(B_VT_SUM))
 B_HOLD_SUM := $(call stamp,$(PARTITION_B)/3_hold.odb,$(B_ROUND_FILES) eco/round_hold.tcl,$(B_SIZE_SUM))

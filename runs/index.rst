@@ -368,3 +368,13 @@ own lines, the diagnosis and what followed.
      - 0
      - 0 (sign-off deck, sampled windows)
      - 49,527 / 26,888 cells
+   * - :doc:`eco-shared-1`
+     - dedupe of eco/ on b38ca1b
+     - both, revision B
+     - ECO rounds of both levels with the shared revision A cell count, on signoff-all-1's revision A
+     - +10.5 partition (flow, 943 ps)
+     - 0
+     - +6.2 (FF, flow)
+     -
+     - 0 (router)
+     - identical DEF to signoff-all-1 at every round
