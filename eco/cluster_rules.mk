@@ -24,7 +24,7 @@ CLUSTER_B_START_SUM := $(call stamp,$(CLUSTER_B)/0_start.odb,eco/start.tcl eco/r
 CLUSTER_B_SETUP_SUM := $(call stamp,$(CLUSTER_B)/1_setup.odb,$(CLUSTER_B_ROUND_FILES) eco/cluster_round_setup.tcl $(CLUSTER_B_VIEW_FILES),$(CLUSTER_B_START_SUM) $(CLUSTER_B_CONSTRAINTS_SUM))
 CLUSTER_B_HOLD_SUM := $(call stamp,$(CLUSTER_B)/2_hold.odb,$(CLUSTER_B_ROUND_FILES) eco/cluster_round_hold.tcl,$(CLUSTER_B_SETUP_SUM))
 CLUSTER_B_PATH_HOLD_SUM := $(call stamp,$(CLUSTER_B)/3_path_hold.odb,$(CLUSTER_B_ECO) flow/cluster/eco_path_hold.tcl flow/cluster/partition_hold.tcl $(CLUSTER_B_VIEW_FILES),$(CLUSTER_B_HOLD_SUM))
-CLUSTER_B_FINAL_SUM := $(call stamp,$(CLUSTER_B)/final.odb,$(CLUSTER_B_SCRIPTS) flow/cluster/final.tcl,$(CLUSTER_B_PATH_HOLD_SUM))
+CLUSTER_B_FINAL_SUM := $(call stamp,$(CLUSTER_B)/final.odb,$(CLUSTER_B_SCRIPTS) flow/cluster/final.tcl flow/scripts/finish.tcl,$(CLUSTER_B_PATH_HOLD_SUM))
 CLUSTER_B_GDS_SUM := $(call stamp,$(CLUSTER_B)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(CLUSTER_B_VIEWS)/final.gds,$(CLUSTER_B_FINAL_SUM) $(shell klayout -v))
 
 .PHONY: cluster-b cluster-b-constraints cluster-b-rounds cluster-b-equiv cluster-b-signoff cluster-b-flat-timing cluster-b-scan-shift

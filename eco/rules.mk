@@ -15,7 +15,7 @@ B_START_SUM := $(call stamp,$(PARTITION_B)/0_start.odb,eco/start.tcl eco/revisio
 B_VT_SUM := $(call stamp,$(PARTITION_B)/1_vt.odb,$(B_ROUND_FILES) eco/round_vt.tcl,$(B_START_SUM) $(B_CONSTRAINTS_SUM))
 B_SIZE_SUM := $(call stamp,$(PARTITION_B)/2_size.odb,$(B_ROUND_FILES) eco/round_size.tcl,$(B_VT_SUM))
 B_HOLD_SUM := $(call stamp,$(PARTITION_B)/3_hold.odb,$(B_ROUND_FILES) eco/round_hold.tcl,$(B_SIZE_SUM))
-B_FINAL_SUM := $(call stamp,$(PARTITION_B)/final.odb,flow/scripts/common.tcl flow/scripts/final.tcl scripts/clock_report.tcl,$(B_HOLD_SUM))
+B_FINAL_SUM := $(call stamp,$(PARTITION_B)/final.odb,flow/scripts/common.tcl flow/scripts/final.tcl flow/scripts/finish.tcl scripts/clock_report.tcl,$(B_HOLD_SUM))
 B_GDS_SUM := $(call stamp,$(PARTITION_B)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py,$(B_FINAL_SUM) $(shell klayout -v))
 B_LEF_SUM := $(call stamp,$(PARTITION_B)/pcv_partition.lef,flow/scripts/common.tcl flow/scripts/abstract.tcl,$(B_FINAL_SUM))
 B_VIEW_SUMS := $(foreach corner,$(VIEW_CORNERS),$(call stamp,$(PARTITION_B)/pcv_partition_$(corner).lib,flow/scripts/common.tcl flow/scripts/timing_view.tcl,$(B_FINAL_SUM) $(corner)))

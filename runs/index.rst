@@ -369,7 +369,7 @@ own lines, the diagnosis and what followed.
      - 0 (sign-off deck, sampled windows)
      - 49,527 / 26,888 cells
    * - :doc:`eco-shared-1`
-     - dedupe of eco/ on b38ca1b
+     - ca36cd5
      - both, revision B
      - ECO rounds of both levels with the shared revision A cell count, on signoff-all-1's revision A
      - +10.5 partition (flow, 943 ps)
@@ -378,3 +378,13 @@ own lines, the diagnosis and what followed.
      -
      - 0 (router)
      - identical DEF to signoff-all-1 at every round
+   * - :doc:`final-shared-1`
+     - the commit of this record
+     - both, revisions A and B
+     - final stage of all four layouts on the shared flow/scripts/finish.tcl, on signoff-all-1's databases
+     - +11.3 partition A (flow)
+     - 0
+     - +7.0 partition A (FF, flow)
+     -
+     -
+     - identical DEF, netlist and SPEF to signoff-all-1 for all four

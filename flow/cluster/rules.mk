@@ -27,7 +27,7 @@ CLUSTER_HOLD_SUM := $(call stamp,$(CLUSTER_BUILD)/5_4_hold.odb,$(CLUSTER_ECO) fl
 CLUSTER_HOLD2_SUM := $(call stamp,$(CLUSTER_BUILD)/5_5_hold.odb,$(CLUSTER_ECO) flow/cluster/eco_hold.tcl flow/cluster/partition_hold.tcl $(CLUSTER_TIMING) $(PARTITION_LATENCY),$(CLUSTER_HOLD_SUM))
 CLUSTER_SLEW_SUM := $(call stamp,$(CLUSTER_BUILD)/5_6_slew.odb,$(CLUSTER_ECO) flow/cluster/eco_slew.tcl $(CLUSTER_TIMING) $(PARTITION_VIEWS)/pcv_partition_TT.lib,$(CLUSTER_HOLD2_SUM))
 CLUSTER_PATH_HOLD_SUM := $(call stamp,$(CLUSTER_BUILD)/5_7_hold.odb,$(CLUSTER_ECO) flow/cluster/eco_path_hold.tcl flow/cluster/partition_hold.tcl $(CLUSTER_TIMING) $(PARTITION_LATENCY),$(CLUSTER_SLEW_SUM))
-CLUSTER_FINAL_SUM := $(call stamp,$(CLUSTER_BUILD)/final.odb,$(CLUSTER_COMMON) flow/cluster/final.tcl,$(CLUSTER_PATH_HOLD_SUM))
+CLUSTER_FINAL_SUM := $(call stamp,$(CLUSTER_BUILD)/final.odb,$(CLUSTER_COMMON) flow/cluster/final.tcl flow/scripts/finish.tcl,$(CLUSTER_PATH_HOLD_SUM))
 CLUSTER_GDS_SUM := $(call stamp,$(CLUSTER_BUILD)/final.gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(PARTITION_GDS),$(CLUSTER_FINAL_SUM) $(shell klayout -v))
 
 .PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-level cluster-hold cluster-slew cluster-path-hold cluster-final cluster-gds
