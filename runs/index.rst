@@ -379,7 +379,7 @@ own lines, the diagnosis and what followed.
      - 0 (router)
      - identical DEF to signoff-all-1 at every round
    * - :doc:`final-shared-1`
-     - the commit of this record
+     - fcdd791
      - both, revisions A and B
      - final stage of all four layouts on the shared flow/scripts/finish.tcl, on signoff-all-1's databases
      - +11.3 partition A (flow)
@@ -388,3 +388,13 @@ own lines, the diagnosis and what followed.
      -
      -
      - identical DEF, netlist and SPEF to signoff-all-1 for all four
+   * - :doc:`release-1.0`
+     - b38ca1b (v1.0), make signoff in a clean clone with an empty build/
+     - both, revisions A and B
+     - release 1.0: all four layouts, SIGNOFF PASS for all four configurations, every own check passing, hand-off views
+     - +6.1 / +5.3 partition, +29.0 / +30.2 cluster (sign-off, A / B)
+     - 0
+     - +6.0 (FF, sign-off, every configuration); flat +6.0 (A) and +6.0 (B)
+     - 0
+     - 0 (sign-off deck, sampled windows)
+     - 49,527 / 26,888 cells

@@ -2,13 +2,13 @@
 
 similaun-pcv is the ingress checksum and length validator cluster of a 25.6 Tb/s switch ASIC, in ASAP7. A cluster, `pcv_cluster`, is eight copies of the hardened partition `pcv_partition` and a top that holds the AHB-Lite slave, the table-write broadcast and the drop counters. Each partition takes one 512-bit beat per core cycle on its west edge, checks the IPv4, UDP and TCP checksums and the IP and UDP lengths of every packet in three lanes, and gives the beat with its flags and a drop bit on its east edge seven cycles later. Revision A runs at 1.02 GHz (980 ps) and revision B, made from A's routed databases by timing ECO, at 1.06 GHz (943 ps).
 
-![routed cluster, revision A, run signoff-all-1](runs/signoff-all-1.png)
+![routed cluster, revision A, run release-1.0](runs/release-1.0.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports and registers) and [doc/plan.rst](doc/plan.rst) (pipeline, floorplan, clocking, budgets). [doc/integration.rst](doc/integration.rst) describes the hand-off views, [doc/verification.rst](doc/verification.rst) the benches, coverage and mutants, and [doc/design_review.rst](doc/design_review.rst) the review of the plan. [runs/index.rst](runs/index.rst) lists every run with its record.
 
-## Status
+## Release 1.0
 
-All four configurations were built from the committed files by one `make signoff` run, [signoff-all-1](runs/signoff-all-1.rst), at 2fb4724 in a work tree (not from a clean clone). Revision B of the cluster failed its first sign-off on `[frozen]` placement; it was rebuilt from its path hold round at bf27f45 and signed off again. Each verdict is from one whole `signoff run`, recorded in `runs/signoff.csv`.
+Release 1.0 is commit b38ca1b, tagged `v1.0`. From a clean clone of that commit with an empty `build/`, one `make signoff` ([release-1.0](runs/release-1.0.rst), 6 h 14 min on this machine) built both levels at both revisions and ended with:
 
 | Configuration | Sign-off | Setup at SS | Hold at FF |
 |---|---|---|---|
@@ -17,11 +17,13 @@ All four configurations were built from the committed files by one `make signoff
 | `signoff/pcv_cluster.toml` (980 ps) | SIGNOFF PASS | +29.0 ps | +6.0 ps |
 | `signoff/pcv_cluster_b.toml` (943 ps) | SIGNOFF PASS | +30.2 ps | +6.0 ps |
 
-The project's own checks in that run, each seen to fail on a damaged input, all pass: flat timing of the cluster through the partitions' netlists at SS and FF in both modes (revision A in `make signoff`; revision B after its second sign-off, all four runs pass), scan shift of every chain (20 in the partition, 170 in the cluster, both revisions), the four-state reset simulation, the floorplan check, the clock-pin slew report, the targets check, revision B's equivalence per round at both levels, and the hand-off views (32 checks for each level and revision).
+Every own check of that run passed, and each is seen to fail on its damaged input: flat timing of the cluster through the partitions' netlists at SS and FF in both modes at both revisions, scan shift of every chain (20 in the partition, 170 in the cluster, both revisions), the four-state reset simulation, the floorplan check, the clock-pin slew report, the targets check, revision B's equivalence per round at both levels, and the hand-off views (32 checks for each level and revision). Each verdict is from one whole `signoff run`, recorded in `runs/signoff.csv`. `signoff/pending` is empty. Both partitions passed again under the release bars (`signoff run --release`); the clusters were not run under them.
+
+Since v1.0, ca36cd5 and fcdd791 fold script code that stood twice (revision B's count of revision A's cells, and the final stage of both levels) into shared files; every database that they build again is identical to the byte to the one before ([eco-shared-1](runs/eco-shared-1.rst), [final-shared-1](runs/final-shared-1.rst)). They were not signed off again.
 
 ## Targets and measured results
 
-Every figure is from run [signoff-all-1](runs/signoff-all-1.rst), at 2fb4724 with revision B of the cluster at bf27f45: sign-off's report for the timing, drop, power and skew rows, `make targets` and `make clock-report` for the rest.
+Every figure is from run [release-1.0](runs/release-1.0.rst), at b38ca1b (`v1.0`): sign-off's report for the timing, drop, power and skew rows, `make targets` and `make clock-report` for the rest.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
@@ -44,10 +46,12 @@ DRC is run by sign-off on a sample of windows (36 of the partition's 176, 346 of
 
 ## Open
 
-- **Release 1.0 is not run.** No sign-off so far came from one clean-clone `make signoff`. The verdicts above come from [signoff-all-1](runs/signoff-all-1.rst), run in a work tree whose partition had been routed by `make route` just before, and revision B of the cluster was rebuilt at bf27f45 after its first sign-off failed `[frozen]` placement (a hold buffer of revision A grown and moved 0.108 um by the path hold round) and signed off again outside `make signoff`. Wall time from an empty `build/` was about 4 h 56 min on this machine (partition A 1 h 40 min to GDS, cluster A 1 h 51 min at 8 threads, the two cluster sign-off runs 47 and 49 min side by side), within the five hours that one session allows with little to spare.
+- **Release run time.** The release run took 6 h 14 min on this machine, partly while other work shared it, against the aim of under five hours; about 4 h 56 min when it had the machine alone ([signoff-all-1](runs/signoff-all-1.rst)). The cluster's detailed route at 8 threads is the longest step.
+- **Clusters under the release bars.** `signoff run --release` was run on both partitions (SIGNOFF PASS) but not on the two clusters.
 - **Surviving mutants.** Three mutants survive the benches, each argued in [doc/verification.rst](doc/verification.rst): a select bit that Verilator's two-state model cannot show, a reserved table bit, and a history valid bit that no port can see.
 - **Estimates.** Memory timing and power rest on the SRAMs' typical views, scaled to SS and FF by ratios measured on ASAP7's own cells. The partition's timing views and the cluster's carry no OCV (`write_timing_model` drops derates; the partition's views widen each input's checks by what the derates take, see [doc/integration.rst](doc/integration.rst)).
 - **DRC sampling.** Sign-off's deck runs on a drawn sample of windows; "clean" means clean on those windows.
+- **Repeated script code.** `duplicates` still lists code that stands twice in the flow: the two levels' scan stitching and routing scripts share runs of 20 to 27 lines, and the testbenches repeat port lists and checking blocks. Folding the flow scripts changes inputs of revision A's stages at both levels and needs a full rebuild and sign-off, which this release did not include.
 
 ## Building and signing off
 
