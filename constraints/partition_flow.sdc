@@ -11,9 +11,10 @@ source [file join [file dirname [info script]] partition_common.sdc]
 
 # scan enable
 # scan_en is left free here rather than held, so that the flow also repairs hold on the shift paths.
-# Sign-off holds it at 0 or 1 in every mode, so its own tree needs no hold buffers, which would only
-# cost setup, and it takes no input budget.
+# Its own tree is timed at the functional period with no input delay, which bounds it well inside the
+# window of the shift mode, where it changes between 40% and 70% of the 10 ns period.
 set_input_delay {*}$core_mean -max 0 [get_ports scan_en]
 set_input_delay {*}$core_mean -min 0 [get_ports scan_en]
-# the tree of scan_en is constant in every sign-off mode
+# Hold from scan_en is not repaired. Shift mode checks it against a change no earlier than 4 ns after
+# the edge, so hold buffers on its tree would only cost setup.
 set_false_path -hold -from [get_ports scan_en]
