@@ -19,9 +19,9 @@ set_input_delay {*}$core_mean -min -8 [get_ports in_*]
 set_input_delay {*}$core_mean -min -8 [get_ports $core_scan_in]
 
 # scan enable and test mode
-# Both are held at 0 as in the functional sign-off mode, and sign-off's shift mode times their trees at
-# the shift period. The hold checks into the scan inputs of the flops stay, so that repair still covers
-# the shift paths.
+# Both are held at 0 as in the functional sign-off mode. Shift mode times the tree of scan_en at the shift
+# period, against a change at 40% to 60% of it, and holds scan_mode at 1. The hold checks into the scan
+# inputs of the flops stay, so that repair still covers the shift paths.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 

@@ -20,6 +20,7 @@ module pcv_ahb_slave
   output logic [127:0]          cmd_data,
   input  logic                  cmd_ack,
   input  logic                  bcast_busy,
+  input  logic                  interrupted,
   input  logic                  core_rst_n,
   input  logic [PARTITIONS-1:0] cfg_held,
 
@@ -54,6 +55,7 @@ module pcv_ahb_slave
   logic                  cmd_ack_synced;
   logic                  count_ack_synced;
   logic                  bcast_busy_synced;
+  logic                  interrupted_synced;
   logic [PARTITIONS-1:0] held_synced;
 
   // reads as running until real samples arrive, which new requests wait for
@@ -83,6 +85,14 @@ module pcv_ahb_slave
     .rst_n    (fabric_rst_n),
     .async_in (bcast_busy),
     .sync_out (bcast_busy_synced)
+  );
+
+  // kept running through a fabric reset, so that a core reset during it is seen
+  pcv_sync u_interrupted_sync (
+    .clk      (fabric_clk),
+    .rst_n    (1'b1),
+    .async_in (interrupted),
+    .sync_out (interrupted_synced)
   );
 
   pcv_sync #(.WIDTH(PARTITIONS)) u_held_sync (
@@ -264,22 +274,21 @@ module pcv_ahb_slave
     end
   end
 
-  // error flag, with the broadcast busy flag and the acknowledge taken from the
-  // cycle before the reset is seen, because they fall one core cycle after it
-  logic core_reset_before;
-  logic busy_before;
+  // error flag
+  // A fabric reset clears the flag at its first edge only, and a core reset that interrupts work sets it at
+  // any time, also while the fabric side is in reset. These registers have no reset for that reason, so
+  // the flag is undefined from power-up until it is first cleared.
+  logic interrupted_before;
+  logic fabric_rst_before_n;
+  logic fabric_reset_starts;
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
-      core_reset_before <= 1'b0;
-      busy_before <= 1'b0;
-    end else begin
-      core_reset_before <= core_reset;
-      busy_before <= cmd_ack_synced || bcast_busy_synced;
-    end
+    interrupted_before <= interrupted_synced;
+    fabric_rst_before_n <= fabric_rst_n;
   end
 
-  assign error_set = core_reset && (cmd_req || (busy_before && !core_reset_before));
+  assign fabric_reset_starts = !fabric_rst_n && fabric_rst_before_n;
+  assign error_set = (interrupted_synced && !interrupted_before) || (core_reset && cmd_req);
   assign status_write = phase == WRITE_LAST && phase_word == STATUS_WORD;
 
   logic error_next;
@@ -288,17 +297,13 @@ module pcv_ahb_slave
     error_next = error;
     if (error_set) begin
       error_next = 1'b1;
-    end else if (status_write && ahb_hwdata[2]) begin
+    end else if (fabric_reset_starts || (status_write && ahb_hwdata[2])) begin
       error_next = 1'b0;
     end
   end
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
-      error <= 1'b0;
-    end else begin
-      error <= error_next;
-    end
+    error <= error_next;
   end
 
   // read data

@@ -11,6 +11,7 @@ module pcv_bcast
   output logic                  cmd_ack,
 
   output logic                  busy,
+  output logic                  interrupted,
   output logic                  send,
   output logic [7:0]            row,
   output logic [127:0]          data,
@@ -66,6 +67,17 @@ module pcv_bcast
       busy <= 1'b0;
     end else begin
       busy <= running || |held;
+    end
+  end
+
+  // The flag has no reset of its own. It is set at the edge that enters reset, while the registers above
+  // still hold a command, a broadcast or a held write, and it stays set until the core leaves reset, so that
+  // the fabric side sees it even when a fabric reset runs at the same time.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      interrupted <= 1'b0;
+    end else if (req_synced || cmd_ack || running || busy) begin
+      interrupted <= 1'b1;
     end
   end
 

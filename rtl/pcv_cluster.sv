@@ -66,6 +66,7 @@ module pcv_cluster
   logic [127:0]          cmd_data;
   logic                  cmd_ack;
   logic                  bcast_busy;
+  logic                  interrupted;
   logic [PARTITIONS-1:0] held;
   logic                  count_req;
   logic [2:0]            count_part;
@@ -91,6 +92,7 @@ module pcv_cluster
     .cmd_data      (cmd_data),
     .cmd_ack       (cmd_ack),
     .bcast_busy    (bcast_busy),
+    .interrupted   (interrupted),
     .core_rst_n    (top_rst_n),
     .cfg_held      (held),
     .count_req     (count_req),
@@ -113,20 +115,21 @@ module pcv_cluster
   logic [PARTITIONS-1:0]               cfg_held;
 
   pcv_bcast u_bcast (
-    .core_clk   (core_clk),
-    .core_rst_n (top_rst_n),
-    .scan_en    (scan_en),
-    .cmd_req    (cmd_req),
-    .cmd_row    (cmd_row),
-    .cmd_data   (cmd_data),
-    .cmd_ack    (cmd_ack),
-    .busy       (bcast_busy),
-    .send       (send),
-    .row        (send_row),
-    .data       (send_data),
-    .ack_all    (ack_all),
-    .ack_any    (ack_any),
-    .held       (held)
+    .core_clk    (core_clk),
+    .core_rst_n  (top_rst_n),
+    .scan_en     (scan_en),
+    .cmd_req     (cmd_req),
+    .cmd_row     (cmd_row),
+    .cmd_data    (cmd_data),
+    .cmd_ack     (cmd_ack),
+    .busy        (bcast_busy),
+    .interrupted (interrupted),
+    .send        (send),
+    .row         (send_row),
+    .data        (send_data),
+    .ack_all     (ack_all),
+    .ack_any     (ack_any),
+    .held        (held)
   );
 
   pcv_cfg_chain u_cfg_chain (

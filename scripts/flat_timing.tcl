@@ -46,7 +46,7 @@ source constraints/partition_corners.sdc
 set failed 0
 set groups [dict get {
   func {in_* {max min} out_* {max min} ahb_* {max min}}
-  shift {scan_in* {max min} scan_out* {max min}}
+  shift {scan_in* {max min} scan_out* {max min} scan_en {max min}}
 } $mode]
 puts "flat timing of pcv_cluster, $mode mode, $corner"
 foreach {delay} {max min} {

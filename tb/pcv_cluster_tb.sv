@@ -1375,6 +1375,95 @@ module pcv_cluster_tb;
       release_core_reset(1'b0);
       egress_quiet_until = core_edge;
       wait_status(CORE_RESET, 0, "core reset after power-up");
+      // the error flag is undefined from power-up until it is first cleared
+      bus_write(STATUS_ADDR, ERROR_FLAG);
+    endtask
+
+    // The fabric reset starts at a fabric negedge, and the core reset enters a third of a core cycle after the
+    // first core edge that follows a delay of whole fabric cycles. Each lasts its own number of fabric cycles.
+    // Traffic changes only once the partitions are in reset, so that no held write drains before it.
+    task overlapping_resets(int fabric_length, int delay, int core_length);
+      fork
+        pulse_fabric_reset(fabric_length);
+        begin
+          @(negedge fabric_clk);
+          fabric_cycles(delay);
+          assert_core_reset();
+          fork
+            begin
+              core_cycles(6);
+              all_standard_states();
+              set_traffic(TRAFFIC_MIXED);
+            end
+            fabric_cycles(core_length);
+          join
+          release_core_reset();
+        end
+      join
+    endtask
+
+    // A command to a row that no traffic reads, so that every partition writes it at once, met at each core
+    // edge in turn by a core reset that enters during a fabric reset. Where the partitions are left with
+    // different contents the error flag must be set.
+    task cut_broadcast_sweep();
+      ahb_op_t transfers [$];
+      ahb_result_t results [$];
+      int outcome [PARTITIONS];
+      logic [127:0] content [PARTITIONS];
+      logic [127:0] row_old;
+      logic [127:0] row_new;
+      logic [31:0] status;
+      string what;
+      bit mixed;
+      int cut;
+      cut = 0;
+      for (int delay = 0; delay < 16; delay++) begin
+        what = $sformatf("core reset %0d core cycles after a CMD write, during a fabric reset", delay);
+        row_old = source.table_rows[ROW_E];
+        row_new = next_content(ROW_E);
+        source.row_busy[ROW_E] = 1'b1;
+        transfers.delete();
+        command_ops(transfers, ROW_E, row_new);
+        ahb_run(transfers, results);
+        foreach (results[i])
+          check_okay(results[i], what);
+        fork
+          pulse_fabric_reset(3);
+          begin
+            core_cycles(delay);
+            assert_core_reset();
+            fabric_cycles(7);
+            release_core_reset(1'b0);
+          end
+        join
+        wait_status(CORE_RESET, 0, {what, ": core reset did not end"});
+        wait_status(BUSY, 0, {what, ": command still busy"}, 10);
+        read_status(status);
+        probe_row(ROW_E, row_old, row_new, 1'b1, outcome, content);
+        mixed = 1'b0;
+        foreach (content[p])
+          if (content[p] != content[0])
+            mixed = 1'b1;
+        if (mixed)
+          cut++;
+        if (mixed && (status & ERROR_FLAG) == 0)
+          fail($sformatf("%s: partitions left with different rows and STATUS %h", what, status));
+        bus_write(STATUS_ADDR, ERROR_FLAG);
+        send_command(ROW_E, row_new);
+        settle();
+      end
+      $display("broadcasts cut by a core reset during a fabric reset: %0d of 16", cut);
+      if (cut == 0)
+        fail("no core reset during a fabric reset cut a broadcast");
+    endtask
+
+    // software's checks after a core reset that must have set the error flag, which it then clears
+    task expect_error_after_resets(string what);
+      wait_status(CORE_RESET, 0, {what, ": core reset did not end"});
+      wait_status(CMD_BUSY, 0, {what, ": cmd_busy stays high"}, 10);
+      expect_status(ERROR_FLAG | CORE_RESET, ERROR_FLAG, what);
+      bus_write(STATUS_ADDR, ERROR_FLAG);
+      expect_status(ERROR_FLAG, 0, {what, ": error not cleared by writing 1"});
     endtask
 
     // table set-up
@@ -2152,7 +2241,7 @@ module pcv_cluster_tb;
       bit refused;
       power_up();
       load_standard_table();
-      load_test_rows(ROW_A, 4);
+      load_test_rows(ROW_A, 6);
       settle();
       set_traffic(TRAFFIC_MIXED);
       core_cycles(300);
@@ -2315,6 +2404,70 @@ module pcv_cluster_tb;
       send_command(ROW_C, row_new);
       settle();
       probe_new(ROW_C, row_old, row_new, "row written again after a core reset");
+      core_cycles(200);
+
+      // a broadcast stalled by held writes, cut by a core reset one fabric cycle into a fabric reset
+      row_old = source.table_rows[ROW_E];
+      row_new = next_content(ROW_E);
+      other_old = source.table_rows[ROW_F];
+      one_beat_states();
+      set_traffic(TRAFFIC_SINGLE);
+      core_cycles(40);
+      send_command(ROW_F, next_content(ROW_F));
+      forget_pending(ROW_F);
+      wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "writes not held before both resets");
+      send_command(ROW_E, row_new);
+      forget_pending(ROW_E);
+      wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "broadcast not stalled before both resets");
+      overlapping_resets(3, 1, 7);
+      expect_error_after_resets("core reset during a fabric reset and a broadcast");
+      probe_each(ROW_F, other_old, next_content(ROW_F), "held write cut by both resets");
+      probe_each(ROW_E, row_old, row_new, "broadcast cut by both resets");
+      send_command(ROW_E, row_new);
+      send_command(ROW_F, next_content(ROW_F));
+      settle();
+      probe_new(ROW_E, row_old, row_new, "row written again after both resets");
+      core_cycles(200);
+
+      // the command has ended but partition 2 holds its write when both resets come, so it keeps the old row
+      row_old = source.table_rows[ROW_E];
+      row_new = next_content(ROW_E);
+      one_beat_states();
+      source.traffic_mode[2] = TRAFFIC_SINGLE;
+      core_cycles(40);
+      send_command(ROW_E, row_new);
+      forget_pending(ROW_E);
+      wait_status(CMD_BUSY | HELD, held_bits(8'b0000_0100), "write held in partition 2 alone");
+      for (int p = 0; p < PARTITIONS; p++)
+        if (p != 2)
+          models[p].write_row(ROW_E, row_new);
+      overlapping_resets(3, 1, 6);
+      expect_error_after_resets("core reset during a fabric reset while partition 2 held a write");
+      probe_new(ROW_E, row_old, row_new, "held write lost by both resets");
+      send_command(ROW_E, row_new);
+      settle();
+      core_cycles(200);
+
+      // a core reset that enters and ends while the fabric side is in reset
+      row_old = source.table_rows[ROW_F];
+      row_new = next_content(ROW_F);
+      one_beat_states();
+      set_traffic(TRAFFIC_SINGLE);
+      core_cycles(40);
+      send_command(ROW_F, row_new);
+      forget_pending(ROW_F);
+      wait_status(BUSY | HELD, BCAST_BUSY | held_bits('1), "writes not held before a core reset inside a fabric reset");
+      overlapping_resets(16, 3, 6);
+      expect_error_after_resets("core reset inside a fabric reset");
+      probe_each(ROW_F, row_old, row_new, "held writes cut by a core reset inside a fabric reset");
+      send_command(ROW_F, row_new);
+      settle();
+      probe_new(ROW_F, row_old, row_new, "row written again after a core reset inside a fabric reset");
+      core_cycles(200);
+      set_traffic(TRAFFIC_OFF);
+      core_cycles(20);
+      cut_broadcast_sweep();
+      set_traffic(TRAFFIC_MIXED);
       core_cycles(200);
 
       // during a counter read, then a counter read in reset
