@@ -36,7 +36,7 @@ changed only where the test failed.
      - partition ``test=zero_udp,ip_options``
    * - With an SOP beat in every cycle the single-port table is never idle, so a table write waits for ever.
      - Medium
-     - A holding register takes the write and acknowledges at once, serves matching SOP beats, and drains at the first cycle without a read or with a matching one. ``STATUS.held`` shows partitions that still hold a write.
+     - A holding register takes the write and acknowledges at once, serves matching SOP beats, and drains at the first cycle without a read or with a matching one. ``STATUS.held`` shows partitions that still hold a write. The first write never waits, but a second one waits for the held write, so traffic that reads another row in every cycle still holds later commands, and wait states on the bus, for as long as it lasts. Table writes go into idle read slots as the specification sets out, so this wait stays, and doc/interface.rst states it.
      - partition ``test=table_writes``, ``test=workload``
    * - With a two-flop synchronizer on HRESETn the slave leaves reset two cycles after the master, so a first-cycle write completes with OKAY and is lost.
      - Medium

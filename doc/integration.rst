@@ -264,12 +264,19 @@ Placement in the chip
 Clocks and resets
 -----------------
 
-``core_clk`` and ``fabric_clk`` are asynchronous to each other. ``core_rst_n``
-may be asserted and released at any time, and is synchronized inside.
-``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as AMBA
-requires of HRESETn. Either reset may be asserted alone. Software must write
-every table row that a parser state can reach after power-up and after any
-core reset that met a broadcast (``STATUS.error`` set).
+``core_clk`` and ``fabric_clk`` are asynchronous to each other. In
+functional operation the ``core_clk`` period must be at most half the
+``fabric_clk`` period. ``core_rst_n`` may be asserted and released at any
+time, and is synchronized inside. ``core_rst_n`` must stay low for at least
+four ``fabric_clk`` cycles (8 ns). ``fabric_rst_n`` must be released
+synchronously to ``fabric_clk``, as AMBA requires of HRESETn. Either reset
+may be asserted alone.
+
+Software must write every table row that a parser state can reach after
+power-up and after any core reset that met a broadcast (``STATUS.error``
+set). ``STATUS.error`` is undefined after power-up, so software writes 1 to
+it once ``STATUS.core_reset`` reads 0. Software that must not hold the bus
+reads ``STATUS.cmd_busy`` before it writes ``DESCn`` or ``CMD``.
 
 Test
 ----
@@ -278,6 +285,8 @@ The cluster has 170 scan chains of at most 400 flip-flops each: chains 20p
 to 20p+19 are partition p's, and chains 160 to 169 hold the cluster's own
 flip-flops. ``scan_mode`` must be 1 during test so that the core reset
 bypasses its synchronizer. ``scan_en`` shifts at up to 100 MHz on both
-clocks. ASAP7's scan flip-flop has only an inverting output, so a chain may
+clocks. It must change between 40% and 60% of the shift period after a
+rising edge of the shift clocks at the cluster's port, as a register on the
+falling edge of the shift clock gives it. ASAP7's scan flip-flop has only an inverting output, so a chain may
 invert the data it shifts: the chain description in ``runs/`` gives each
 chain's inversion.

@@ -228,6 +228,8 @@ The beat index of a packet's beat is 0 for the SOP beat and counts up by one
 for each later beat of the packet, up to 255, where it stays. The packet's
 byte count is ``64 * I + B``, where I is the EOP beat's index and B its byte
 count as above. A packet whose EOP beat has index 255 is oversize.
+The ``csum_err`` results of an oversize packet are undefined, and so is
+``out_drop`` unless a drop lane has a length error.
 
 Program table
 -------------
@@ -446,7 +448,7 @@ the partition's ports above, with the same latency.
    * - ``fabric_clk``
      - in
      - 1
-     - AHB-Lite clock, asynchronous to ``core_clk``
+     - AHB-Lite clock, asynchronous to ``core_clk``. In functional operation the ``core_clk`` period must be at most half the ``fabric_clk`` period.
    * - ``fabric_rst_n``
      - in
      - 1
@@ -494,7 +496,7 @@ Addresses are byte addresses within the 4 KiB window.
    * - 0x010
      - ``CMD``
      - RW
-     - bits 7:0: the table row; a write starts a broadcast of the staged row to that row of every partition; reads the last row written; reset 0
+     - bits 7:0: the table row; a write starts a broadcast of the staged row to that row of every partition; reads the last row written; bits 31:8 read 0; reset 0
    * - 0x014
      - ``STATUS``
      - RW
@@ -520,7 +522,7 @@ Addresses are byte addresses within the 4 KiB window.
      - the core is broadcasting a row, or a partition holds a broadcast row that has not yet reached its table
    * - 2
      - ``error``
-     - a core reset met a command or broadcast in progress; sticky, cleared by writing 1
+     - a core reset met a command, a broadcast or a held row; sticky, cleared by writing 1 and at the first edge of a fabric reset; undefined after power-up until it is first cleared
    * - 3
      - ``core_reset``
      - the core domain is in reset
@@ -533,7 +535,10 @@ Addresses are byte addresses within the 4 KiB window.
 
 Every other address, every access of another size or alignment, and every
 write to a ``COUNT`` register get an ERROR response (two cycles, with
-``ahb_hreadyout`` low in the first) and change nothing. ``STATUS`` bits 1,
+``ahb_hreadyout`` low in the first) and change nothing. A ``COUNT`` read,
+and a ``DESCn`` or ``CMD`` write while ``cmd_busy`` is 1, hold wait states.
+Every other access completes without them, and an access refused for its
+address, size, alignment or direction gets its ERROR response at once. ``STATUS`` bits 1,
 3 and 15:8, and the fall of bit 0, follow core-domain state through
 synchronizers, so they lag the core by up to three fabric cycles.
 
@@ -552,8 +557,9 @@ phase is in that last cycle of the write's data phase already sees
 broadcast is running, and copies it into its own registers, so that the
 staging registers may be written again once ``cmd_busy`` falls.
 
-A broadcast drives one four-phase handshake to all eight partitions at once
-and ends when every partition has acknowledged and released. A command
+A broadcast is one four-phase handshake that reaches partition 7 first and
+each partition to its south one core cycle later. It ends when every
+partition has acknowledged and released. A command
 written while a broadcast runs is taken when that broadcast ends, even if a
 partition still holds the row, since each partition takes the next write
 only after its held write has reached its table. The command stays in
@@ -562,6 +568,11 @@ into its table. Commands are taken and broadcast in the order written. A
 started broadcast always finishes, whatever the fabric side does. A packet
 whose SOP beat a partition takes at or after the edge at which its
 ``cfg_ack`` rose uses the new row.
+
+A held write reaches the table only in a cycle without an SOP read of
+another row. While a partition takes such a beat in every cycle, the next
+broadcast waits, and so does a ``DESCn`` or ``CMD`` write made while
+``cmd_busy`` is 1, with wait states on the bus.
 
 Counter reads
 -------------
@@ -591,10 +602,10 @@ that was running, until software writes the row again.
 ``fabric_rst_n`` is sampled at each rising edge of ``fabric_clk``. The
 slave leaves reset at the first edge at which it is sampled 1, so a
 transfer whose address phase is at that edge is taken. A fabric reset
-clears ``error`` and the fabric side of both crossings at once, and the
-staging registers and ``CMD`` three fabric cycles later. It does not touch
-the core domain: the counters keep counting and a started broadcast
-finishes. A command that was launched but not yet taken is either dropped or
+clears ``error`` at its first edge, the fabric side of both crossings at
+once, and the staging registers and ``CMD`` three fabric cycles later. It
+does not touch the core domain: the counters keep counting and a started
+broadcast finishes. A command that was launched but not yet taken is either dropped or
 taken whole with the row staged before the reset. After a fabric reset,
 ``cmd_busy`` stays 1 for at least three fabric cycles and until the core has
 lowered its acknowledge of any earlier command, so that an old acknowledge
@@ -603,7 +614,8 @@ has seen the request low, and a command launched after the reset is taken
 only when the running broadcast has ended, so commands keep their order
 across a fabric reset. ``DESCn`` and ``CMD`` read 0 while those
 three cycles run, and the writes and ``COUNT`` reads that arrive then wait.
-``STATUS`` bits 1, 3 and 15:8 read 0 for two fabric cycles after the reset.
+``STATUS`` bits 1, 3 and 15:8 read 0 in reads whose address phase is at
+the first or second edge after the reset.
 
 ``core_rst_n`` must stay low for at least four fabric cycles, so that the
 fabric side sees every core reset. A ``CMD`` write or a ``COUNT`` read that
@@ -613,10 +625,21 @@ enter reset only as ``core_reset`` shows it, through a synchronizer. A
 ``COUNT`` read whose copy the core took before it entered reset, and whose
 acknowledge reached the slave before ``core_reset`` rose, therefore ends with
 OKAY and returns that copy. A command launched but not yet taken when the
-core enters reset is dropped. If the core enters reset while ``cmd_busy`` or
-``bcast_busy`` is 1, ``error`` is set. This includes a command that has ended
-while a partition still holds its row, because the reset discards the held
-write and that partition keeps the old row.
+core enters reset is dropped, and ``cmd_busy`` then falls without waiting
+for the core to leave reset. A ``CMD`` write that ends with OKAY after the
+core has entered reset, but before ``core_reset`` shows it, is dropped and
+sets ``error``.
+
+If the core enters reset while a command, a broadcast or a held row is in
+progress (``cmd_busy`` or ``bcast_busy`` at 1), ``error`` is set, whatever
+the fabric side is doing. This includes a command that has ended while a
+partition still holds its row, because the reset discards the held write
+and that partition keeps the old row. A fabric reset clears ``error``. A
+core reset that enters after the fabric reset began, and meets a command, a
+broadcast or a held row, sets ``error``, which reads 1 once the fabric side
+has left reset. If ``core_rst_n`` falls less than six fabric cycles before
+the first edge at which ``fabric_rst_n`` is sampled 0, ``error`` may read
+either value after the fabric reset.
 
 Requests that meet
 ------------------
@@ -648,3 +671,7 @@ Requests that meet
      - ``error`` set; each partition holds the old or the new row
    * - Core reset while a partition holds the row of an ended broadcast
      - ``error`` set; that partition keeps the old row
+   * - Core reset that enters during a fabric reset and meets a command, a broadcast or a held row
+     - ``error`` reads 1 once the fabric side has left reset; each partition holds the old or the new row
+   * - Core reset that meets a command, a broadcast or a held row, with ``core_rst_n`` falling less than six fabric cycles before a fabric reset begins
+     - ``error`` reads 0 or 1 after the fabric reset

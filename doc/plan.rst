@@ -139,10 +139,14 @@ Table writes
 
 The table is single-port and is read only for an SOP beat. A partition takes
 a write into a holding register of 136 bits and acknowledges at once, so
-one-beat traffic, which reads the table every cycle, cannot starve a write.
-An SOP beat whose state equals the held row takes the held descriptor
-instead of the memory, and the held write enters the memory in the first
-cycle without a read, or with a read of the same row.
+the broadcast of one write never waits for an idle read slot. An SOP beat
+whose state equals the held row takes the held descriptor instead of the
+memory, and the held write enters the memory in the first cycle without a
+read, or with a read of the same row. A second write waits until the held
+one has entered the memory, so one-beat traffic that reads another row in
+every cycle holds it, and every later command of the cluster, for as long
+as that traffic lasts. The specification puts table writes into idle read
+slots, so this wait is allowed, and :doc:`interface` states it.
 
 Sizes
 -----

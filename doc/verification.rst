@@ -146,7 +146,7 @@ after the first address phase, and needs both outcomes.
 
 Both outcomes occur in each of the eight phases at both periods. Every
 second read of a pair ends with ERROR.
-``tests/cases`` holds three faults of the slave and the counter read, applied
+Three files in ``tests/cases`` hold faults of the slave and the counter read, applied
 with ``sed -f`` to a copy of the RTL. The run fails on each at both periods.
 The earlier check, which required ERROR from one read, passed at both periods
 on the first and failed on the second. It had no case of a held CMD write.
@@ -173,3 +173,23 @@ on the first and failed on the second. It had no case of a held CMD write.
        its command after it
      - no such case
      - fails, the held CMD write ends with OKAY
+
+Core resets during a fabric reset
+---------------------------------
+
+A core reset that meets a command, a broadcast or a held row must set
+``STATUS.error`` whatever the fabric side is doing. ``test=core_reset``
+meets a broadcast stalled by held writes, and a write that partition 2 alone
+still holds after its command has ended, each with a core reset that enters
+one fabric cycle into a fabric reset of three cycles and outlasts it. A third
+core reset enters and ends inside a fabric reset of 16 cycles. Each must
+leave ``error`` at 1, and the held rows as the reset found them. A sweep then
+writes a row that no traffic reads, so that the broadcast passes straight
+down the column, and meets it with a core reset at each of 16 core edges
+after the ``CMD`` write, during a fabric reset. Wherever the partitions are
+left with different rows, ``error`` must be 1, and at least one broadcast
+must be cut. Seven of the 16 are cut at 980 ps and at 943 ps.
+
+``tests/cases/error_cleared_through_fabric_reset.sed`` clears ``error`` at
+every edge of a fabric reset instead of its first. The run fails on it at
+both periods, at the core reset inside the fabric reset.
