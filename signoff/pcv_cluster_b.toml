@@ -58,6 +58,12 @@ input_pct = [0, 50]
 name = "scan_in*"
 input_pct = [0, 50]
 
+# scan enable, changed between shift edges
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [40, 60]
+
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0, 50]
