@@ -164,7 +164,7 @@ proc move_clear_of {macros nets margin} {
         if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $margin - 10} {
           set x [expr {[$macro xMax] + $margin}]
         } elseif {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $margin - 10} {
-          set x [expr {[$macro xMin] - $margin - [$box dx]}]
+          set x [expr {[$macro xMin] - $margin - [$box getDX]}]
         } else {
           continue
         }
