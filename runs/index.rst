@@ -398,3 +398,13 @@ own lines, the diagnosis and what followed.
      - 0
      - 0 (sign-off deck, sampled windows)
      - 49,527 / 26,888 cells
+   * - :doc:`signoff-all-2`
+     - 94b747a (partition layout), c38f0d8 and 4741c14 (make signoff, partition B's sign-off)
+     - both; partitions signed off, cluster in progress
+     - partition A and B: layouts, SIGNOFF PASS with scan_en timed in shift mode; cluster A: detailed route left 3 shorts and its reroute stopped on a script error, corrected in 59aeab0
+     - +6.1 / +5.3 partition (sign-off, A / B)
+     - 0
+     - +6.0 (FF, sign-off, both partitions)
+     - 0
+     - 0 (sign-off deck, sampled windows)
+     - 49,527 cells (partition)

@@ -35,14 +35,14 @@ pcv_partition,cell_area_um2,6904.55
 pcv_partition,core_area_um2,16068.2
 pcv_partition,die_area_um2,16632.1
 pcv_partition,excepted_endpoints,0
-pcv_partition,exceptions,2
+pcv_partition,exceptions,1
 pcv_partition,hold_slack_ns,0.006013
 pcv_partition,period_ns,0.98
 pcv_partition,power_mw,58.1352
 pcv_partition,setup_slack_ns,0.006146
 pcv_partition,synth_cells,41716
 pcv_partition,throughput_gbps,522.449
-pcv_partition,timed_endpoints,32986
+pcv_partition,timed_endpoints,40770
 pcv_partition,wire_length_um,345872
 pcv_partition_b,bench_cycles,3044
 pcv_partition_b,bench_egress_beats_per_kcycle,1000
@@ -50,12 +50,12 @@ pcv_partition_b,cell_area_um2,6904.55
 pcv_partition_b,core_area_um2,16068.2
 pcv_partition_b,die_area_um2,16632.1
 pcv_partition_b,excepted_endpoints,0
-pcv_partition_b,exceptions,2
+pcv_partition_b,exceptions,1
 pcv_partition_b,hold_slack_ns,0.006013
 pcv_partition_b,period_ns,0.943
 pcv_partition_b,power_mw,60.0203
 pcv_partition_b,setup_slack_ns,0.005337
 pcv_partition_b,synth_cells,41716
 pcv_partition_b,throughput_gbps,542.948
-pcv_partition_b,timed_endpoints,32986
+pcv_partition_b,timed_endpoints,40770
 pcv_partition_b,wire_length_um,345872

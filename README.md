@@ -19,11 +19,24 @@ Release 1.0 is commit b38ca1b, tagged `v1.0`. From a clean clone of that commit 
 
 Every own check of that run passed, and each is seen to fail on its damaged input: flat timing of the cluster through the partitions' netlists at SS and FF in both modes at both revisions, scan shift of every chain (20 in the partition, 170 in the cluster, both revisions), the four-state reset simulation, the floorplan check, the clock-pin slew report, the targets check, revision B's equivalence per round at both levels, and the hand-off views (32 checks for each level and revision). Each verdict is from one whole `signoff run`, recorded in `runs/signoff.csv`. `signoff/pending` is empty. Both partitions passed again under the release bars (`signoff run --release`); the clusters were not run under them.
 
-Since v1.0, ca36cd5 and fcdd791 fold script code that stood twice (revision B's count of revision A's cells, and the final stage of both levels) into shared files; every database that they build again is identical to the byte to the one before ([eco-shared-1](runs/eco-shared-1.rst), [final-shared-1](runs/final-shared-1.rst)). They were not signed off again.
+Since v1.0, ca36cd5 and fcdd791 fold script code that stood twice (revision B's count of revision A's cells, and the final stage of both levels) into shared files; every database that they build again is identical to the byte to the one before ([eco-shared-1](runs/eco-shared-1.rst), [final-shared-1](runs/final-shared-1.rst)).
+
+## Since v1.0: the error flag across a fabric reset, and scan_en in shift mode
+
+In v1.0 a core reset that entered while the fabric side was in reset set no `STATUS.error`, even when it cut a broadcast, and neither level timed `scan_en` in any sign-off mode. 9f67dce flags such a core reset in the core domain and keeps the flag through a fabric reset, and both levels' shift modes now time the tree of `scan_en` against a change at 40% to 60% of the shift period at the cluster's port (94b747a, 9f67dce, 4741c14). The cluster bench fails on the RTL before the change and passes after it ([signoff-all-2](runs/signoff-all-2.rst)).
+
+The partition's RTL and flow inputs did not change, and its layout built again at 94b747a is the same (the same figures at every stage and the same routed picture, byte for byte). Signed off again with the new shift mode ([signoff-all-2](runs/signoff-all-2.rst)):
+
+| Configuration | Sign-off | Setup at SS | Hold at FF | `scan_en` in shift mode |
+|---|---|---|---|---|
+| `signoff/pcv_partition.toml` (980 ps) | SIGNOFF PASS | +6.1 ps | +6.0 ps | setup +2,167 ps at SS, hold +4,015 ps at FF |
+| `signoff/pcv_partition_b.toml` (943 ps) | SIGNOFF PASS | +5.3 ps | +6.0 ps | the same |
+
+The cluster with the corrected slave has **not** been laid out to the end or signed off yet. Its first build ended in detailed routing with three shorts against partition edges, and the stage's reroute stopped on a script error in a branch that no earlier route had reached (corrected in 59aeab0, which also rebuilds the partition's ECO stages). Until the cluster is built and signed off, the cluster figures below are those of release-1.0, of the RTL before 9f67dce, and the cluster's `scan_en` figure for the chip is not yet measured.
 
 ## Targets and measured results
 
-Every figure is from run [release-1.0](runs/release-1.0.rst), at b38ca1b (`v1.0`): sign-off's report for the timing, drop, power and skew rows, `make targets` and `make clock-report` for the rest.
+Every figure is from run [release-1.0](runs/release-1.0.rst), at b38ca1b (`v1.0`): sign-off's report for the timing, drop, power and skew rows, `make targets` and `make clock-report` for the rest. The partitions' figures were measured again in [signoff-all-2](runs/signoff-all-2.rst) at 4741c14 and are the same, except where the table names that run. The cluster's are of the RTL before 9f67dce (see above).
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
@@ -39,13 +52,17 @@ Every figure is from run [release-1.0](runs/release-1.0.rst), at b38ca1b (`v1.0`
 | revision B changes | at most 5% of each level's instances, nothing frozen | | partition 122 of 49,527 (limit 2,476), cluster 48 of 26,888 (limit 1,344); 0 frozen changes; every round proved equal to the synthesised netlist |
 | static IR drop, VDD / VSS | 0.5% partition, 2.5% cluster | 0.355% / 0.315%; cluster 1.93% / 1.95% | 0.365% / 0.324%; cluster 1.99% / 2.01% |
 | power at SS, workload | | partition 58.1 mW, cluster 470.8 mW (memory power an estimate) | 60.0 mW, 486.1 mW |
-| port skew | 5% of the period | partition 40.2 ps, cluster 20.0 ps | 40.2 ps, 20.0 ps |
+| port skew | 5% of the period | partition 40.2 ps, cluster 20.0 ps; in shift mode, where `scan_en` reaches every register, partition 77.6 ps of 500 ps (signoff-all-2) | 40.2 ps, 20.0 ps; partition 77.6 ps in shift mode |
+| size | about 25,000 placed cells and five SRAMs for each partition, about 11,000 cells for the top, about 211,000 cells and 40 SRAMs for the cluster | missed: partition 49,527 cells and 4 memories, top 26,888 cells, cluster 423,104 cells and 32 memories | the same counts |
 | clock-pin slew at TT | 60 ps on every clock pin | partition 53.8 ps; cluster 50.0 ps (registers), 38.5 ps (clock gates), 29.1 ps (partition clock pins) | partition 53.8 ps, cluster 50.0 ps |
+
+The size row misses the estimates by about twice. ASAP7's flip-flops have only an inverted output and its gates are small, so the partition holds 9,036 inverters and 23,350 other gates around its 7,784 flip-flops. The repairs of timing, hold and slew and the clock tree add 9,088 buffers (signoff-all-2). Three lanes need one table memory and three context memories, not five SRAMs. The top's count is mostly port buffers (9,213 in the cluster's placement in signoff-all-2) and hold buffers.
 
 DRC is run by sign-off on a sample of windows (36 of the partition's 176, 346 of the cluster's 1,728), and "clean" means clean on those windows. Memory timing is an estimate at every corner: the SRAMs have typical views only, and their arcs are scaled by ratios measured on ASAP7's own cells.
 
 ## Open
 
+- **Cluster at the current RTL.** The cluster with the slave of 9f67dce, and revision B made from it, are still to be laid out and signed off, with the own checks and the hand-off views, and the cluster's `scan_en` figure is still to be given in the integration notes. The partitions were signed off at 4741c14; 59aeab0 changes an input of their ECO stages, so they are to be built and signed off again with the cluster (`make signoff`).
 - **Release run time.** The release run took 6 h 14 min on this machine, partly while other work shared it, against the aim of under five hours; about 4 h 56 min when it had the machine alone ([signoff-all-1](runs/signoff-all-1.rst)). The cluster's detailed route at 8 threads is the longest step.
 - **Clusters under the release bars.** `signoff run --release` was run on both partitions (SIGNOFF PASS) but not on the two clusters.
 - **Surviving mutants.** Three mutants survive the benches, each argued in [doc/verification.rst](doc/verification.rst): a select bit that Verilator's two-state model cannot show, a reserved table bit, and a history valid bit that no port can see.
