@@ -278,9 +278,20 @@ method ``getDX``; no earlier route had a violating cell west of a partition,
 so the branch had never run. 59aeab0 corrects it. The file is also an input
 of the partition's two ECO stages, so their stamps changed.
 
-A reroute round (``flow/cluster/reroute.tcl``, 6 threads) on the database
-that the stage wrote before the error, with 59aeab0's script, moved 23 cells
-clear of the partitions and took 76 nets' wires; it was still routing when this record was written.
+The stage's own branch, which routes the chosen nets in sessions of their
+own, was not run again. As a check of the corrected move only, the make
+rule's fallback round (``flow/cluster/reroute.tcl``, 6 threads), which runs
+the detailed router over the whole database, was run on a copy of the
+database that the stage wrote before the error, with 59aeab0's scripts. It
+moved 23 cells clear of the partitions without error and took 76 nets'
+wires. Its first router iteration took 33 minutes and left 43 violations, and
+the round was still running when the session ended.
+
+.. code-block:: text
+
+   cells moved clear of the partitions: place15859, wire18069, wire18172, output5825, ...
+   reroute: 76 nets lose their wires
+   [INFO DRT-0199]   Number of violations = 43.
 
 Where this run stopped
 ----------------------
