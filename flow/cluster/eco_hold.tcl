@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/power_shorts.tcl
 
 # timing on the routed cluster's extraction
 load_cluster 1 [file rootname $::env(STAGE_INPUT)].spef
@@ -134,7 +135,7 @@ close $file
 puts "eco: [dict size $sized] drivers sized up for slew"
 
 eco_legalize $before
-eco_route $before $reports
+eco_route_clear_of_power $before $reports
 eco_extract $reports
 puts "after eco"
 report_slack

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/power_shorts.tcl
 
 # hold at FF on the paths that the hold rounds leave
 # In run cluster-route-5 the endpoints that stayed short at FF after both hold rounds were the top's first
@@ -287,7 +288,7 @@ foreach name $rerouted {
   puts "eco: nets of $name routed again after a trial hold buffer"
   dict set route_before $name {}
 }
-eco_route $route_before $reports
+eco_route_clear_of_power $route_before $reports
 eco_extract $reports
 puts "after eco"
 report_slack

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/power_shorts.tcl
 
 # Slew on the routed cluster, at the corners where sign-off judges it: clock-pin slew at TT (at most
 # 60 ps for this kit) and the Liberty limit of 320 ps on signal pins at SS. The hold rounds before this
@@ -252,7 +253,7 @@ if {[llength $moved] > 0} {
   }
 }
 eco_legalize $before
-eco_route $before $reports
+eco_route_clear_of_power $before $reports
 eco_extract $reports
 read_spef -corner TT $reports.spef
 puts "after eco"
