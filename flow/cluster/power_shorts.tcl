@@ -1,11 +1,14 @@
 # ECO routing with a further try around shorts against the power grid
 # The first hold round of the cluster at 9f67dce ended its four routing rounds with the same two M3
-# shorts each time, between a new hold buffer's net (u_counters/_00856_, net18569) and VDD, at the M3
-# pad of a via stack that joins a rail to an M7 strap. The routing session holds every other net as
-# fixed shapes, so the net found no other way past the stack between its neighbours' wires. Where the
-# rounds end with violations and every one of them is a short or spacing violation against VDD or VSS,
-# the nets that they name and the signal nets of every pin within 1.5 um of them lose their wires, and
-# the nets are routed again in sessions of their own. Any other failure stops the stage as before.
+# shorts each time, between two nets and VDD at the M3 pads of the via stacks that join the rails to an
+# M7 strap pair. Each net has a pin in a cell under the pair (u_counters/_08953_, an SDFH of
+# u_counters), where the stacks stand on every second rail. The routing session holds every other net
+# as fixed shapes, so it cannot make room there as the whole-block route did. Rerouting the nets of
+# every pin within 1.5 um as well (207 nets) left another net with two such shorts, at pins of two
+# cells under the same pair. Where the rounds end with violations that are all against VDD or VSS, the
+# cells of the named nets that lie under a strap pair (1 um either side) move clear of it, the only
+# cells that may move, and the named nets and the nets of the moved cells are routed again. Any other
+# failure stops the stage as before.
 proc power_violations {report} {
   set file [open $report]
   set text [read $file]
@@ -37,33 +40,67 @@ proc eco_route_clear_of_power {before reports} {
   set block [ord::get_db_block]
   set nets {}
   foreach violation $violations {
-    lassign $violation names x1 y1 x2 y2
-    foreach name $names {
+    foreach name [lindex $violation 0] {
       set net [$block findNet $name]
       if {$net ne "NULL"} {
         dict set nets $name $net
       }
     }
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[microns [$box xMax]] < $x1 - 1.5 || [microns [$box xMin]] > $x2 + 1.5 ||
-          [microns [$box yMax]] < $y1 - 1.5 || [microns [$box yMin]] > $y2 + 1.5 || [[$inst getMaster] isBlock]} {
+  }
+  set moved {}
+  foreach net [dict values $nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $moved [$inst getName]]} {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set pin [$iterm getBBox]
-        if {[microns [$pin xMax]] >= $x1 - 1.5 && [microns [$pin xMin]] <= $x2 + 1.5 &&
-            [microns [$pin yMax]] >= $y1 - 1.5 && [microns [$pin yMin]] <= $y2 + 1.5} {
-          dict set nets [$net getName] $net
-        }
+      lassign [$inst getLocation] x y
+      set width [microns [[$inst getMaster] getWidth]]
+      set clear [clear_of_straps [microns $x] $width]
+      if {$clear != [microns $x]} {
+        $inst setLocation [dbu $clear] $y
+        dict set moved [$inst getName] $inst
       }
     }
   }
-  puts "eco: [llength $violations] violations against the power grid left; [dict size $nets] nets beside them routed again: [join [dict keys $nets] {, }]"
+  puts "eco: [llength $violations] violations against the power grid left on [join [dict keys $nets] {, }];\
+    cells moved clear of the strap pairs: [join [dict keys $moved] {, }]"
+  if {[dict size $moved] == 0} {
+    return -options $options $message
+  }
+  set_routing_layers {*}$::eco_global_layers
+  set_global_routing_layer_adjustment M2-M7 0.15
+  set_global_routing_layer_adjustment M8 1.0
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  foreach inst [dict values $moved] {
+    lassign [$inst getLocation] x y
+    set width [microns [[$inst getMaster] getWidth]]
+    puts "eco: [$inst getName] at [microns $x] [microns $y] after legalizing,\
+      [expr {[clear_of_straps [microns $x] $width] == [microns $x] ? {clear of} : {still under}}] the strap pairs"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -71,16 +108,8 @@ proc eco_route_clear_of_power {before reports} {
       lappend changed $name
     }
   }
-  set_routing_layers {*}$::eco_global_layers
-  set_global_routing_layer_adjustment M2-M7 0.15
-  set_global_routing_layer_adjustment M8 1.0
-  global_route -start_incremental
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   global_route -end_incremental -allow_congestion
+  global_connect
   set_routing_layers {*}$::eco_route_layers
   route_eco_nets $nets $changed $reports
   file delete $reports-failed.odb
