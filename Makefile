@@ -59,9 +59,11 @@ LATENCY_SUMS := $(foreach corner,SS FF,$(call stamp,$(PARTITION)/register_latenc
 ROUTE_PICTURE_SUM := $(call stamp,$(PARTITION)/route.png,flow/scripts/route_picture.py,$(FINAL_SUM) $(shell klayout -v))
 
 # A constraint that matches nothing is only a warning in OpenSTA, so the stage logs are searched for it.
-# The ECO stage routes again after a pin without access (DRT-1231), and a router that still fails
-# stops the stage, so that error alone is left out.
-check_log = ! grep -E '\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1) | grep -v 'ERROR DRT-1231'
+# The ECO stage routes again after a pin without access (DRT-1231), and the cluster's ECO stages after
+# routing rounds that end with shorts against the power grid (FLW-1802, flow/cluster/power_shorts.tcl).
+# A router that still fails stops the stage with an error that ends the session, so those two errors
+# alone are left out.
+check_log = ! grep -E '\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1) | grep -v -E 'ERROR (DRT-1231|FLW-1802)'
 
 .PHONY: all synth floorplan pdn place picture cts grt route eco eco-hold final gds views route-picture ci-flow check-floorplan test clean
 
