@@ -25,14 +25,14 @@ Since v1.0, ca36cd5 and fcdd791 fold script code that stood twice (revision B's 
 
 In v1.0 a core reset that entered while the fabric side was in reset set no `STATUS.error`, even when it cut a broadcast, and neither level timed `scan_en` in any sign-off mode. 9f67dce flags such a core reset in the core domain and keeps the flag through a fabric reset, and both levels' shift modes now time the tree of `scan_en` against a change at 40% to 60% of the shift period at the cluster's port (94b747a, 9f67dce, 4741c14). The cluster bench fails on the RTL before the change and passes after it ([signoff-all-2](runs/signoff-all-2.rst)).
 
-The partition's RTL and flow inputs did not change, and its layout built again at 94b747a is the same (the same figures at every stage and the same routed picture, byte for byte). Signed off again with the new shift mode ([signoff-all-2](runs/signoff-all-2.rst)):
+The partition's RTL and flow inputs did not change, and its layout built again at 94b747a, and again at c52e44b on a new machine, is the same (the same figures at every stage and the same routed picture, byte for byte). Signed off again with the new shift mode ([signoff-all-2](runs/signoff-all-2.rst)), and again at c52e44b, 5798497 and 56510e3 with the same figures ([signoff-all-3](runs/signoff-all-3.rst)):
 
 | Configuration | Sign-off | Setup at SS | Hold at FF | `scan_en` in shift mode |
 |---|---|---|---|---|
 | `signoff/pcv_partition.toml` (980 ps) | SIGNOFF PASS | +6.1 ps | +6.0 ps | setup +2,167 ps at SS, hold +4,015 ps at FF |
 | `signoff/pcv_partition_b.toml` (943 ps) | SIGNOFF PASS | +5.3 ps | +6.0 ps | the same |
 
-The cluster with the corrected slave has **not** been laid out to the end or signed off yet. Its first build ended in detailed routing with three shorts against partition edges, and the stage's reroute stopped on a script error in a branch that no earlier route had reached (corrected in 59aeab0, which also rebuilds the partition's ECO stages). Until the cluster is built and signed off, the cluster figures below are those of release-1.0, of the RTL before 9f67dce, and the cluster's `scan_en` figure for the chip is not yet measured.
+The cluster with the corrected slave has **not** been laid out to the end or signed off yet. In [signoff-all-3](runs/signoff-all-3.rst) its detailed route ended clean: the router again left three shorts against partition edges, and the stage's own reroute, with 59aeab0's correction, cleared them in one round. The clock levelling stage passed. The first hold round's routing left two shorts between signal nets and the M3 pads of the via stacks under an M7 strap pair, which its rounds could not clear. 56510e3 gives the cluster's ECO stages a further try for that case, which moves the nets' cells out from under the strap pair, and 2bfb7b7 stops the log check from deleting the result; the round then ended clean at +10.3 ps setup and +4.3 ps hold (the flow's figures). The run stopped in the second hold round. Until the cluster is built and signed off, the cluster figures below are those of release-1.0, of the RTL before 9f67dce, and the cluster's `scan_en` figure for the chip is not yet measured.
 
 ## Targets and measured results
 
@@ -62,7 +62,7 @@ DRC is run by sign-off on a sample of windows (36 of the partition's 176, 346 of
 
 ## Open
 
-- **Cluster at the current RTL.** The cluster with the slave of 9f67dce, and revision B made from it, are still to be laid out and signed off, with the own checks and the hand-off views, and the cluster's `scan_en` figure is still to be given in the integration notes. The partitions were signed off at 4741c14; 59aeab0 changes an input of their ECO stages, so they are to be built and signed off again with the cluster (`make signoff`).
+- **Cluster at the current RTL.** The cluster with the slave of 9f67dce is laid out through its first hold round ([signoff-all-3](runs/signoff-all-3.rst)); its later ECO stages, final database and GDS, revision B made from it, both cluster sign-offs, the own checks of the cluster and the hand-off views are still to be run (`make signoff`), and the cluster's `scan_en` figure is still to be given in the integration notes. The partitions are signed off at the current commit's inputs (signoff-all-3).
 - **Release run time.** The release run took 6 h 14 min on this machine, partly while other work shared it, against the aim of under five hours; about 4 h 56 min when it had the machine alone ([signoff-all-1](runs/signoff-all-1.rst)). The cluster's detailed route at 8 threads is the longest step.
 - **Clusters under the release bars.** `signoff run --release` was run on both partitions (SIGNOFF PASS) but not on the two clusters.
 - **Surviving mutants.** Three mutants survive the benches, each argued in [doc/verification.rst](doc/verification.rst): a select bit that Verilator's two-state model cannot show, a reserved table bit, and a history valid bit that no port can see.
