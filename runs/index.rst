@@ -411,10 +411,10 @@ own lines, the diagnosis and what followed.
    * - :doc:`signoff-all-3`
      - c52e44b (make signoff), 5798497, 56510e3 and 2bfb7b7 (the cluster's first hold round)
      - both; partitions signed off, cluster in progress
-     - partition A and B: the same layouts, SIGNOFF PASS; cluster A: detailed route clean after the stage's own reroute, first hold round clean after the further try for shorts against the power grid; stopped in the second hold round
-     - +6.1 / +5.3 partition (sign-off, A / B); cluster A +10.3 after its first hold round (flow)
+     - partition A and B: the same layouts, SIGNOFF PASS; cluster A: detailed route clean after the stage's own reroute, first hold round clean after the further try for shorts against the power grid; final database and GDS written, not yet signed off
+     - +6.1 / +5.3 partition (sign-off, A / B); cluster A +23.1 at its final stage (flow)
      - 0
-     - +6.0 (FF, sign-off, both partitions); cluster A +4.3 after its first hold round (flow)
+     - +6.0 (FF, sign-off, both partitions); cluster A +6.0 at its final stage (flow)
      - 0
      - 0 (sign-off deck, sampled windows, partitions)
-     - 49,527 cells (partition)
+     - 49,527 cells (partition), 26,381 (cluster A top)

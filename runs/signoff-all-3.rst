@@ -1,5 +1,5 @@
-The error flag across a fabric reset: partitions signed off again, cluster A through its routes
-===============================================================================================
+The error flag across a fabric reset: partitions signed off again, cluster A laid out
+=====================================================================================
 
 ``build/`` began empty, because the machine had been replaced again.
 ``SIGNOFF_RECORD=1 make signoff`` (``scripts/signoff_all.sh``) ran at c52e44b
@@ -199,15 +199,52 @@ route had.
 
 .. image:: signoff-all-3.png
 
-Revision A of the cluster after its first hold round (``5_4_hold.odb`` of
-2bfb7b7's run), drawn as DEF with ``flow/scripts/route_picture.py``.
+Revision A of the cluster, final database of 2bfb7b7's run, drawn from its
+DEF with ``flow/scripts/route_picture.py``.
+
+The later stages of cluster A
+-----------------------------
+
+``make cluster-gds`` at 2bfb7b7 then ran to the end (exit 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold WNS / TNS at FF
+     - Changes
+     - Wall time
+   * - ``5_5_hold``
+     - +10.1
+     - +4.3 / 0
+     - 8 nets spliced in 1 round (90 s)
+     - 187 s
+   * - ``5_6_slew``
+     - +11.3
+     - +4.3 / 0
+     - no net without wires
+     - 134 s
+   * - ``5_7_hold``
+     - +21.8
+     - +6.0 / 0
+     - 2 hold buffers, 6 nets spliced in 1 round (48 s)
+     - 149 s
+   * - ``final``
+     - +23.1
+     - +6.0 / 0
+     - 26,381 cells, 8 partitions, 14,545 taps, 80,368 decaps, 15,750 fillers
+     - 170 s
+
+Figures are the flow's own, on the flow constraints and the stage's
+extraction, not sign-off's.
 
 Where this run stopped
 ----------------------
 
-The session ended while ``make cluster-gds`` was in the second hold round
-(``5_5_hold``), so cluster A's later ECO stages, its final database and GDS,
-revision B of the cluster, both cluster sign-offs, flat timing, the
+The session ended once cluster A's final database and GDS were written.
+Revision B of the cluster, both cluster sign-offs, flat timing, the
 cluster's scan shift, the clock report, the targets check and the hand-off
 views did not run at this RTL. On this run's build folder ``make signoff``
-takes the cluster on from that stage; from an empty one it builds all.
+takes them on from cluster A's final database; from an empty one it builds
+all.

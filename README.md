@@ -32,7 +32,7 @@ The partition's RTL and flow inputs did not change, and its layout built again a
 | `signoff/pcv_partition.toml` (980 ps) | SIGNOFF PASS | +6.1 ps | +6.0 ps | setup +2,167 ps at SS, hold +4,015 ps at FF |
 | `signoff/pcv_partition_b.toml` (943 ps) | SIGNOFF PASS | +5.3 ps | +6.0 ps | the same |
 
-The cluster with the corrected slave has **not** been laid out to the end or signed off yet. In [signoff-all-3](runs/signoff-all-3.rst) its detailed route ended clean: the router again left three shorts against partition edges, and the stage's own reroute, with 59aeab0's correction, cleared them in one round. The clock levelling stage passed. The first hold round's routing left two shorts between signal nets and the M3 pads of the via stacks under an M7 strap pair, which its rounds could not clear. 56510e3 gives the cluster's ECO stages a further try for that case, which moves the nets' cells out from under the strap pair, and 2bfb7b7 stops the log check from deleting the result; the round then ended clean at +10.3 ps setup and +4.3 ps hold (the flow's figures). The run stopped in the second hold round. Until the cluster is built and signed off, the cluster figures below are those of release-1.0, of the RTL before 9f67dce, and the cluster's `scan_en` figure for the chip is not yet measured.
+The cluster with the corrected slave has **not** been signed off yet. In [signoff-all-3](runs/signoff-all-3.rst) its detailed route ended clean: the router again left three shorts against partition edges, and the stage's own reroute, with 59aeab0's correction, cleared them in one round. The clock levelling stage passed. The first hold round's routing left two shorts between signal nets and the M3 pads of the via stacks under an M7 strap pair, which its rounds could not clear. 56510e3 gives the cluster's ECO stages a further try for that case, which moves the nets' cells out from under the strap pair, and 2bfb7b7 stops the log check from deleting the result; the round then ended clean at +10.3 ps setup and +4.3 ps hold, and cluster A's later stages ran to its final database and GDS at +23.1 ps setup at SS and +6.0 ps hold at FF, 26,381 cells (the flow's figures, not sign-off's). Until the cluster is built and signed off, the cluster figures below are those of release-1.0, of the RTL before 9f67dce, and the cluster's `scan_en` figure for the chip is not yet measured.
 
 ## Targets and measured results
 
@@ -62,7 +62,7 @@ DRC is run by sign-off on a sample of windows (36 of the partition's 176, 346 of
 
 ## Open
 
-- **Cluster at the current RTL.** The cluster with the slave of 9f67dce is laid out through its first hold round ([signoff-all-3](runs/signoff-all-3.rst)); its later ECO stages, final database and GDS, revision B made from it, both cluster sign-offs, the own checks of the cluster and the hand-off views are still to be run (`make signoff`), and the cluster's `scan_en` figure is still to be given in the integration notes. The partitions are signed off at the current commit's inputs (signoff-all-3).
+- **Cluster at the current RTL.** Revision A of the cluster with the slave of 9f67dce is laid out to its final database and GDS ([signoff-all-3](runs/signoff-all-3.rst), at 2bfb7b7); revision B made from it, both cluster sign-offs, the own checks of the cluster and the hand-off views are still to be run (`make signoff`), and the cluster's `scan_en` figure is still to be given in the integration notes. The partitions are signed off at the current commit's inputs (signoff-all-3).
 - **Release run time.** The release run took 6 h 14 min on this machine, partly while other work shared it, against the aim of under five hours; about 4 h 56 min when it had the machine alone ([signoff-all-1](runs/signoff-all-1.rst)). The cluster's detailed route at 8 threads is the longest step.
 - **Clusters under the release bars.** `signoff run --release` was run on both partitions (SIGNOFF PASS) but not on the two clusters.
 - **Surviving mutants.** Three mutants survive the benches, each argued in [doc/verification.rst](doc/verification.rst): a select bit that Verilator's two-state model cannot show, a reserved table bit, and a history valid bit that no port can see.
