@@ -83,7 +83,13 @@ names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ like NONSEQ, so only ahb_htrans[1] tells whether a transfer is requested"
 
 # core reset
-# Shift mode only shifts the chains and is not searched for crossings, so the reset takes no entry there.
+# In shift mode scan_mode is 1, and the raw reset reaches the distribution registers past the synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode at 1 the tester drives the reset of every register through the distribution registers u_reset_sync.rst_n_out, past u_reset_sync.u_sync, and holds it constant while the chains shift and capture (the scan-shift bench holds it at 0), so no value of it crosses into a register while that register samples it"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -127,6 +133,11 @@ scheme = "synchroniser"
 # top_rst_n is the distribution register u_reset_sync.rst_n_out[8] in the laid-out netlist
 from = ["u_bcast.busy", "u_cfg_chain.held", "u_reset_sync.rst_n_out[8]"]
 reason = "STATUS bits bcast_busy, held and core_reset, each bit through its own pcv_sync in the slave, which may lag the core by up to three fabric cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bcast.interrupted"]
+reason = "the flag of a core reset that met a command, a broadcast or a held write: a level, set at the core edge that enters reset and held until the core leaves it, through its own pcv_sync u_ahb_slave.u_interrupted_sync, whose rising edge sets STATUS.error"
 
 # bumps
 # 16 um pads on M9, VDD and VSS alternating on a 25 um grid from the south-west corner of the die,

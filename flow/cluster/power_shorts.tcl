@@ -7,8 +7,8 @@
 # every pin within 1.5 um as well (207 nets) left another net with two such shorts, at pins of two
 # cells under the same pair. Where the rounds end with violations that are all against VDD or VSS, the
 # cells of the named nets that lie under a strap pair (1 um either side) move clear of it, the only
-# cells that may move, and the named nets and the nets of the moved cells are routed again. Any other
-# failure stops the stage as before.
+# cells that may move, and the named nets, the nets of the moved cells and every net with a wire on M1
+# or M2 over a moved cell are routed again. Any other failure stops the stage as before.
 proc power_violations {report} {
   set file [open $report]
   set text [read $file]
@@ -23,6 +23,58 @@ proc power_violations {report} {
     lappend found [list [lsearch -all -inline -not -regexp $names {^(VDD|VSS)$}] $x1 $y1 $x2 $y2]
   }
   return $found
+}
+
+# Signal nets, other than the cells' own, with a wire or via on M1 or M2 over one of the cells' boxes.
+# A moved cell lands under wires that were routed before it came: at 2bfb7b7 the flop
+# u_counters/g_part[3].g_counter[4].count_q[3] moved 1.3 um and stood under the M2 wires of net14366 and
+# u_count_read/_0374_, which kept them; sign-off found the two shorts in routing and in lvs. The merged
+# check saw both but counted them elsewhere, because it reads a report line's names as a Tcl list, which
+# drops the escapes of the cell's name, so the name no longer matches the changed cell.
+proc nets_over_cells {insts} {
+  set block [ord::get_db_block]
+  set over {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    set own {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set own [[$iterm getNet] getName] 1
+      }
+    }
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $own [$net getName]]
+          || [dict exists $over [$net getName]]} {
+        continue
+      }
+      $itr begin $wire
+      set hit 0
+      while {!$hit && [$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set level [[$via getBottomLayer] getRoutingLevel]
+          } else {
+            set level [[$shape getTechLayer] getRoutingLevel]
+          }
+          if {$level <= 2 && [$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
+            set hit 1
+            break
+          }
+        }
+      }
+      if {$hit} {
+        dict set over [$net getName] $net
+      }
+    }
+  }
+  return $over
 }
 
 proc eco_route_clear_of_power {before reports} {
@@ -96,6 +148,9 @@ proc eco_route_clear_of_power {before reports} {
       }
     }
   }
+  set over [nets_over_cells [dict values $moved]]
+  puts "eco: nets with wires on M1 or M2 over the moved cells, routed again: [join [dict keys $over] {, }]"
+  set nets [dict merge $nets $over]
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
