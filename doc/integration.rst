@@ -88,21 +88,21 @@ The clock pins carry the insertion delay of the trees behind them as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's clock tree
 must balance the cluster's ``core_clk`` pin against it.
 
-.. list-table:: Insertion delay in the cluster's views, rising edge, both revisions
+.. list-table:: Insertion delay in the cluster's views, rising edge, both revisions (run signoff-all-4)
    :header-rows: 1
 
    * - Corner
      - ``core_clk``
      - ``fabric_clk``
    * - SS
-     - 794.8 to 827.4 ps
-     - 86.1 to 105.5 ps
+     - 616.8 to 657.9 ps
+     - 158.3 to 220.9 ps
    * - TT
-     - 629.2 to 652.5 ps
-     - 65.9 to 81.7 ps
+     - 482.2 to 517.6 ps
+     - 125.8 to 182.1 ps
    * - FF
-     - 528.2 to 551.3 ps
-     - 54.2 to 68.4 ps
+     - 398.8 to 433.7 ps
+     - 106.9 to 158.4 ps
 
 Parasitics and netlist
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -133,9 +133,10 @@ off does. At FF sign-off may pick another register.
 
 With these files OpenSTA reads the same worst slacks at SS in func mode as
 sign-off. The check prints them. A separate OpenSTA run of cluster A's func
-file at FF gave a hold slack of +6.2 ps, as sign-off does.
+file at FF gave the hold slack that sign-off gave on the layout of
+release 1.0; it was not repeated on the current layout.
 
-.. list-table:: Worst slack at SS in func mode
+.. list-table:: Worst slack at SS in func mode (run signoff-all-4)
    :header-rows: 1
 
    * - Level and revision
@@ -144,25 +145,25 @@ file at FF gave a hold slack of +6.2 ps, as sign-off does.
      - Hold, hand-off SDC
      - Hold, sign-off
    * - partition, revision A
-     - +1.4 ps
-     - +1.4 ps
-     - +9.3 ps
-     - +9.3 ps
+     - +6.1 ps
+     - +6.1 ps
+     - +11.8 ps
+     - +11.8 ps
    * - partition, revision B
-     - +3.2 ps
-     - +3.2 ps
-     - +9.3 ps
-     - not recorded
+     - +5.3 ps
+     - +5.3 ps
+     - +11.8 ps
+     - +11.8 ps
    * - cluster, revision A
-     - +1.5 ps
-     - +1.5 ps
-     - +8.3 ps
-     - +8.3 ps
+     - +17.0 ps
+     - +17.0 ps
+     - +22.3 ps
+     - +22.3 ps
    * - cluster, revision B
-     - +10.6 ps
-     - +10.6 ps
-     - +8.3 ps
-     - +8.3 ps
+     - +25.6 ps
+     - +25.6 ps
+     - +22.3 ps
+     - +22.3 ps
 
 The memory derates in the partition's files are the flow's single set for SS
 and FF (:doc:`plan`, Budgets). Sign-off adds the set of its corner from
@@ -284,9 +285,18 @@ Test
 The cluster has 170 scan chains of at most 400 flip-flops each: chains 20p
 to 20p+19 are partition p's, and chains 160 to 169 hold the cluster's own
 flip-flops. ``scan_mode`` must be 1 during test so that the core reset
-bypasses its synchronizer. ``scan_en`` shifts at up to 100 MHz on both
+bypasses its synchronizer. ``core_rst_n`` then reaches the distribution
+registers directly, so the tester holds it constant while the chains shift
+and capture. ``scan_en`` shifts at up to 100 MHz on both
 clocks. It must change between 40% and 60% of the shift period after a
 rising edge of the shift clocks at the cluster's port, as a register on the
-falling edge of the shift clock gives it. ASAP7's scan flip-flop has only an inverting output, so a chain may
+falling edge of the shift clock gives it. Timed flat through the
+partitions' netlists against that window (run signoff-all-4, both
+revisions), the tree of ``scan_en`` reaches its latest endpoint, a clock
+gate's test enable in partition 0, with 1,731.0 ps of setup margin at SS and
+2,448.1 ps at FF, and its earliest, a counter flip-flop's scan enable in the
+top, with 3,931.1 ps of hold margin at FF. At the port ``scan_en`` may
+thus change up to about 1.7 ns after 60% of the period, and up to about
+3.9 ns before 40%. ASAP7's scan flip-flop has only an inverting output, so a chain may
 invert the data it shifts: the chain description in ``runs/`` gives each
 chain's inversion.

@@ -418,3 +418,13 @@ own lines, the diagnosis and what followed.
      - 0
      - 0 (sign-off deck, sampled windows, partitions)
      - 49,527 cells (partition), 26,381 (cluster A top)
+   * - :doc:`signoff-all-4`
+     - 410ff9f (sign-off of the layouts of signoff-all-3) and f5310ce (make signoff)
+     - both, both revisions
+     - all four configurations SIGNOFF PASS at f5310ce, after the further try for power shorts also reroutes nets over its moved cells and the clusters list the new crossings; flat timing of both clusters fails by 2.6 ps of hold in shift mode at FF; every other own check passes
+     - +6.1 / +5.3 partition, +17.0 / +25.6 cluster (sign-off, A / B)
+     - 0
+     - +6.0 partition, +5.8 cluster (FF, sign-off); flat -2.6 (A) and -2.5 (B) in shift mode at FF
+     - 0
+     - 0 (sign-off deck, sampled windows)
+     - 49,527 cells (partition), 26,381 (cluster A top), 26,383 (cluster B top)
