@@ -307,8 +307,9 @@ run takes the scan inputs' delays against the register nearest the mean
 clock arrival of every ``core_clk`` register of the flat cluster, 539.2 ps at
 FF, where the partitions' 62,000 registers weigh most. The cluster's
 sign-off sees the partitions as views and picks a register of the top,
-``u_counters/g_part[0].g_counter[2].count_q[18]``, near 585.7 ps, so the
-same path has about 46 ps more hold there, and sign-off passes it. The
+``u_counters/g_part[0].g_counter[2].count_q[18]``, the one nearest the
+top registers' mean of 585.7 ps, so the path launches later there, and
+sign-off passes it. Its slack in sign-off was not read out. The
 cluster's flow repairs hold into the top's scan inputs against the
 sign-off reference with 8 ps of band; in release-1.0's layout the flat run
 passed these paths with +7.2 ps. Closing them needs about 9 ps more delay
