@@ -306,16 +306,19 @@ flip-flops of two more of the top's chains, have +0.4 and +0.8 ps. The flat
 run takes the scan inputs' delays against the register nearest the mean
 clock arrival of every ``core_clk`` register of the flat cluster, 539.2 ps at
 FF, where the partitions' 62,000 registers weigh most. The cluster's
-sign-off sees the partitions as views and picks a register of the top,
-``u_counters/g_part[0].g_counter[2].count_q[18]``, the one nearest the
-top registers' mean of 585.7 ps, so the path launches later there, and
-sign-off passes it. Its slack in sign-off was not read out. The
-cluster's flow repairs hold into the top's scan inputs against the
-sign-off reference with 8 ps of band; in release-1.0's layout the flat run
-passed these paths with +7.2 ps. Closing them needs about 9 ps more delay
-into the first flip-flop of each of the top's core chains, for example by a
-scripted hold round on cluster A's routed database, and then revision B and
-both cluster sign-offs again; this run did not do it.
+sign-off sees the partitions as views and picks a register of the top
+(``u_counters/g_part[0].g_counter[2].count_q[18]`` in its shift-mode
+constraints at FF), and passes the path. An OpenROAD session of the
+project's own on cluster A's final database, with the partition views, the
+final extraction and ``constraints/cluster_shift.sdc``, launches the scan
+inputs at 556.1 ps at FF, 16.9 ps later than the flat run, and gives this
+path +14.4 ps; with ``constraints/cluster_flow.sdc``, whose 8 ps band the
+flow's hold rounds repair against, +6.4 ps, just over the last round's
+target of 6.0 ps. In release-1.0's layout the flat run passed these paths
+with +7.2 ps. Closing them needs about 9 ps more delay into the first
+flip-flop of each of the top's core chains, for example a higher target
+for those endpoints in the last hold round, and then revision B and both
+cluster sign-offs again; this run did not do it.
 
 ``scan_en`` in the flat shift runs, against a change at 40% to 60% of the
 10 ns shift period at the port, on both clocks:
