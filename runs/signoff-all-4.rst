@@ -346,3 +346,27 @@ channels 10.09 um; partition figures as in :doc:`signoff-all-3`.
 ``make clock-report``: cluster clock-pin slew at TT at most 45.4 ps on
 registers, 32.2 ps on clock gates and 29.0 ps on partition clock pins, both
 revisions. ``make handoff``: 32 checks passed for each level and revision.
+
+A trial after this run
+----------------------
+
+A change that was not landed gave the last hold round of the cluster
+(``flow/cluster/eco_path_hold.tcl``, stage ``5_7_hold``) a target of 15 ps at
+FF on the top's first scan flip-flops: 16.9 ps between the references, less
+the flow's 8 ps band, plus 6 ps. On this run's build, cluster A's round
+found six such endpoints under it, made their own hold buffers SLVT and
+added seven hold buffers, routed 42 nets in one round (281 s), and each
+endpoint ended at 15.0 to 34.5 ps after extraction; the final stage gave
+26,388 cells, +23.0 ps setup at SS and +6.0 ps hold at FF (flow). Sign-off
+of cluster A passed (SIGNOFF PASS, 3,735 s, +17.0 ps setup at SS, +5.8 ps
+hold at FF), ``make scan-shift-cluster`` passed, and ``make flat-timing``
+passed all four runs, shift mode at FF with +6.1 ps on ``scan_in[161]``.
+Revision B's path hold round, which reads the same script, then found
+``u_counters/g_part[3].g_counter[1].count_q[29]`` at 12.9 ps, added a hold
+buffer next to it, and stopped when legalizing with revision A's cells
+fixed: ``[ERROR DPL-0036] Detailed placement failed`` on ``hold18510`` and
+the new buffer. Revision B was therefore not built or signed off with the
+change, and it waits for a version that leaves revision B room, or keeps
+the higher target to revision A, where revision B's flat slack on that path
+would be about 4 ps.
+

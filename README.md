@@ -66,7 +66,7 @@ DRC is run by sign-off on a sample of windows (36 of the partition's 176, 346 of
 
 ## Open
 
-- **Flat timing in shift mode at FF (missed).** `make flat-timing` and `make cluster-b-flat-timing` fail: hold -2.6 ps (A) and -2.5 ps (B) from `scan_in[168]` into `u_counters/g_part[4].g_counter[2].count_q[6]`, the first flip-flop of one of the top's chains, with two more such paths at +0.4 and +0.8 ps ([signoff-all-4](runs/signoff-all-4.rst)). Sign-off passes them: the flat run takes the scan inputs' delays against a register near the mean clock arrival of all the flat cluster's registers (539.2 ps at FF), the cluster's own timing against one of the top's (556.1 ps at FF in an OpenROAD session of the project's own, which gives the path +14.4 ps). The flow's last hold round left it at +6.4 ps against its target of 6.0 ps with an 8 ps band, which does not cover the 16.9 ps between the two references; release-1.0's layout passed these paths flat with +7.2 ps. Closing them needs about 9 ps more delay into the first flip-flop of each of the top's core chains on cluster A's routed database, then revision B and both cluster sign-offs again.
+- **Flat timing in shift mode at FF (missed).** `make flat-timing` and `make cluster-b-flat-timing` fail: hold -2.6 ps (A) and -2.5 ps (B) from `scan_in[168]` into `u_counters/g_part[4].g_counter[2].count_q[6]`, the first flip-flop of one of the top's chains, with two more such paths at +0.4 and +0.8 ps ([signoff-all-4](runs/signoff-all-4.rst)). Sign-off passes them: the flat run takes the scan inputs' delays against a register near the mean clock arrival of all the flat cluster's registers (539.2 ps at FF), the cluster's own timing against one of the top's (556.1 ps at FF in an OpenROAD session of the project's own, which gives the path +14.4 ps). The flow's last hold round left it at +6.4 ps against its target of 6.0 ps with an 8 ps band, which does not cover the 16.9 ps between the two references; release-1.0's layout passed these paths flat with +7.2 ps. Closing them needs about 9 ps more delay into the first flip-flop of each of the top's core chains on cluster A's routed database, then revision B and both cluster sign-offs again. A trial of a 15 ps target for those endpoints in the last hold round, not landed, closed cluster A's flat timing (+6.1 ps, sign-off still PASS), but revision B's path hold round could then not place a new hold buffer among revision A's fixed cells (DPL-0036); see the end of [signoff-all-4](runs/signoff-all-4.rst).
 - **Merged check of the ECO routing rounds.** `eco_check` in `flow/scripts/eco_common.tcl` reads a violation's names as a Tcl list, which drops the escapes of names such as `g_part\[3\]`, so a violation against a changed cell with such a name counts as "elsewhere" and is not routed again. It let the two shorts of signoff-all-4's first run through; f5310ce covers the one stage that moves such cells (`flow/cluster/power_shorts.tcl`). The file is an input of the partition's ECO stages and of the cluster's route stage, so the mend waits for a full rebuild; sign-off's routing and lvs checks judge every layout meanwhile.
 - **Release run time.** The release run took 6 h 14 min on this machine, partly while other work shared it, against the aim of under five hours; about 4 h 56 min when it had the machine alone ([signoff-all-1](runs/signoff-all-1.rst)). The cluster's detailed route at 8 threads is the longest step.
 - **Clusters under the release bars.** `signoff run --release` was run on both partitions (SIGNOFF PASS) but not on the two clusters.
