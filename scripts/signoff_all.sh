@@ -61,7 +61,9 @@ wait_for() {
 }
 
 # Each branch starts as soon as its inputs exist, so that the two long sign-off runs of the clusters
-# overlap. Thread counts: partition B 4, cluster A 8, partition sign-offs 3 each, cluster sign-offs 6 each,
+# overlap. A cluster's sign-off reads its partition's sign-off folder (levels), which a partition sign-off
+# empties when it starts: in run signoff-all-4 levels failed where the two ran at once. A cluster sign-off
+# therefore starts once its partition's sign-off has ended. Thread counts: partition B 4, cluster A 8, partition sign-offs 3 each, cluster sign-offs 6 each,
 # cluster B 4; at most 15 run at once but for the few minutes of an equivalence run.
 rm -f "$out"/*.rc
 
@@ -95,8 +97,8 @@ if ok partition; then
       step cluster make cluster-gds CLUSTER_THREADS=8
       if ok cluster; then
         (
-          signoff_step signoff-cluster pcv_cluster 6
           wait_for signoff-partition
+          signoff_step signoff-cluster pcv_cluster 6
           if ok signoff-partition && ok signoff-cluster; then
             check_step flat-timing make flat-timing
           fi
@@ -109,8 +111,8 @@ if ok partition; then
           if ok cluster-b; then
             check_step cluster-b-equiv make cluster-b-equiv CLUSTER_BUILD=build/pcv_cluster_b/a_stamps &
             (
-              signoff_step signoff-cluster-b pcv_cluster_b 6
               wait_for signoff-partition-b
+              signoff_step signoff-cluster-b pcv_cluster_b 6
               if ok signoff-partition-b && ok signoff-cluster-b; then
                 check_step flat-timing-b make cluster-b-flat-timing CLUSTER_BUILD=build/pcv_cluster_b/a_stamps
               fi

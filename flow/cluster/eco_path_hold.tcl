@@ -216,6 +216,38 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 puts "eco: [dict size $endpoints] endpoints under $hold_target ps at FF"
+set targets {}
+foreach name [dict keys $endpoints] {
+  dict set targets $name $hold_target
+}
+
+# the top's first scan flip-flops, to a higher target in revision A
+# Flat timing of the cluster launches the core scan inputs earlier than this session does: in run
+# signoff-all-4 the flat run in shift mode at FF put scan_in[168] at 539.2 ps and this session at 556.1 ps,
+# and u_counters/g_part[4].g_counter[2].count_q[6]/SI, left at +6.4 ps here, missed hold there by 2.6 ps
+# (2.5 ps in revision B, which keeps revision A's cells). The first scan flip-flop behind each scan input
+# that feeds the top's own chains is taken to 15 ps here. Revision B's round keeps the 6 ps target: it
+# starts from revision A's cells, which already have the margin, and a hold buffer that it added beside
+# revision A's fixed cells could not be legalised (DPL-0036) in a trial of this target on both revisions.
+set scan_hold_target 15.0
+if {![info exists ::env(START_CELLS)]} {
+  set first 0
+  foreach port [get_ports {scan_in[*]}] {
+    set path [lindex [find_timing_paths -from $port -path_delay min -corner FF -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= $scan_hold_target} {
+      continue
+    }
+    set pin [get_property $path endpoint]
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+      continue
+    }
+    set name [get_full_name $pin]
+    dict set endpoints $name $pin
+    dict set targets $name $scan_hold_target
+    incr first
+  }
+  puts "eco: $first first scan flip-flops of the top under $scan_hold_target ps at FF"
+}
 
 set added 0
 set index 0
@@ -236,7 +268,8 @@ foreach {name pin} $endpoints {
     }
   }
   lassign [endpoint_slacks $pin] hold setup
-  for {set step 0} {$hold < $hold_target && $step < 16} {incr step} {
+  set target [dict get $targets $name]
+  for {set step 0} {$hold < $target && $step < 16} {incr step} {
     set best ""
     foreach inst $buffers {
       set master [[$inst getMaster] getName]
