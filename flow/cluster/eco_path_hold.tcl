@@ -238,7 +238,7 @@ if {![info exists ::env(START_CELLS)]} {
       continue
     }
     set pin [get_property $path endpoint]
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
     set name [get_full_name $pin]
