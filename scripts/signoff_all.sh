@@ -63,8 +63,11 @@ wait_for() {
 # Each branch starts as soon as its inputs exist, so that the two long sign-off runs of the clusters
 # overlap. A cluster's sign-off reads its partition's sign-off folder (levels), which a partition sign-off
 # empties when it starts: in run signoff-all-4 levels failed where the two ran at once. A cluster sign-off
-# therefore starts once its partition's sign-off has ended. Thread counts: partition B 4, cluster A 8, partition sign-offs 3 each, cluster sign-offs 6 each,
-# cluster B 4; at most 15 run at once but for the few minutes of an equivalence run.
+# therefore starts once its partition's sign-off has ended. The two flat timing steps take turns (flock):
+# each runs five sessions of about 6 GB, and in run signoff-all-5 the kernel killed two of revision B's
+# sessions while both steps ran at once. Thread counts: partition B 4, cluster A 8, partition sign-offs
+# 3 each, cluster sign-offs 6 each, cluster B 4; at most 15 run at once but for the few minutes of an
+# equivalence run.
 rm -f "$out"/*.rc
 
 # revision A of the partition, and the cluster's synthesis, which takes the partitions as black boxes
@@ -100,7 +103,7 @@ if ok partition; then
           wait_for signoff-partition
           signoff_step signoff-cluster pcv_cluster 6
           if ok signoff-partition && ok signoff-cluster; then
-            check_step flat-timing make flat-timing
+            check_step flat-timing flock "$out/flat.lock" make flat-timing
           fi
           check_step scan-shift-cluster make scan-shift-cluster
         ) &
@@ -114,7 +117,7 @@ if ok partition; then
               wait_for signoff-partition-b
               signoff_step signoff-cluster-b pcv_cluster_b 6
               if ok signoff-partition-b && ok signoff-cluster-b; then
-                check_step flat-timing-b make cluster-b-flat-timing CLUSTER_BUILD=build/pcv_cluster_b/a_stamps
+                check_step flat-timing-b flock "$out/flat.lock" make cluster-b-flat-timing CLUSTER_BUILD=build/pcv_cluster_b/a_stamps
               fi
               check_step scan-shift-cluster-b make cluster-b-scan-shift CLUSTER_BUILD=build/pcv_cluster_b/a_stamps
             ) &
