@@ -65,7 +65,7 @@ changed only where the test failed.
    * - The partition's 50% egress budget seemed to leave no room for the cluster's clock insertion of about 100 ps.
      - Medium as reported
      - No change: budgets count from the mean clock arrival, so insertion is not spent from them while the top's registers are balanced to the partition's latency.
-     - flat timing across the hierarchy at every cluster port, both modes and corners (``make flat-timing`` and ``make cluster-b-flat-timing``), run records ``cluster-b-eco-3`` and ``signoff-all-1``. On cluster-b-eco-3 it missed hold at FF in func mode by 14.6 ps, because the top's registers lay 17.4 ps after the mean register arrival at FF. Since the top is levelled to the partitions' measured register latency, all four runs pass at both revisions in signoff-all-1 (hold at FF +6.0 ps, setup at SS +8.5 ps at 980 ps and +7.7 ps at 943 ps)
+     - flat timing across the hierarchy at every cluster port, both modes and corners (``make flat-timing`` and ``make cluster-b-flat-timing``), run records ``cluster-b-eco-3`` and ``signoff-all-1``. On cluster-b-eco-3 it missed hold at FF in func mode by 14.6 ps, because the top's registers lay 17.4 ps after the mean register arrival at FF. Since the top is levelled to the partitions' measured register latency, all four runs pass at both revisions in signoff-all-1 (hold at FF +6.0 ps, setup at SS +8.5 ps at 980 ps and +7.7 ps at 943 ps). With scan_en timed in shift mode, signoff-all-4 missed hold at FF in shift mode by 2.6 ps on a core scan input into the top's first scan flip-flop, since the flat run launches the scan inputs 16.9 ps earlier than the cluster's own timing; with a 15 ps hold target on those flip-flops in cluster A's last hold round, all four runs pass at both revisions in signoff-all-5 (shift mode at FF +6.1 ps at 980 ps and +5.1 ps at 943 ps)
    * - A valid frame with non-zero Ethernet padding, or a tunnel whose inner frame is padded, summed its padding into the UDP or TCP checksum and failed the exact length checks.
      - High
      - Each length field declares an end. A UDP range stops at its own, a TCP range at the enclosing IP datagram's, and a declared end may lie below the byte count or the enclosing end, so trailing bytes are padding.

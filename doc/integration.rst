@@ -88,7 +88,7 @@ The clock pins carry the insertion delay of the trees behind them as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's clock tree
 must balance the cluster's ``core_clk`` pin against it.
 
-.. list-table:: Insertion delay in the cluster's views, rising edge, both revisions (run signoff-all-4)
+.. list-table:: Insertion delay in the cluster's views, rising edge, both revisions (run signoff-all-5)
    :header-rows: 1
 
    * - Corner
@@ -136,7 +136,7 @@ sign-off. The check prints them. A separate OpenSTA run of cluster A's func
 file at FF gave the hold slack that sign-off gave on the layout of
 release 1.0; it was not repeated on the current layout.
 
-.. list-table:: Worst slack at SS in func mode (run signoff-all-4)
+.. list-table:: Worst slack at SS in func mode (run signoff-all-5)
    :header-rows: 1
 
    * - Level and revision
@@ -291,9 +291,9 @@ and capture. ``scan_en`` shifts at up to 100 MHz on both
 clocks. It must change between 40% and 60% of the shift period after a
 rising edge of the shift clocks at the cluster's port, as a register on the
 falling edge of the shift clock gives it. Timed flat through the
-partitions' netlists against that window (run signoff-all-4, both
+partitions' netlists against that window (run signoff-all-5, both
 revisions), the tree of ``scan_en`` reaches its latest endpoint, a clock
-gate's test enable in partition 0, with 1,731.0 ps of setup margin at SS and
+gate's test enable in partition 0, with 1,731.1 ps of setup margin at SS and
 2,448.1 ps at FF, and its earliest, a counter flip-flop's scan enable in the
 top, with 3,931.1 ps of hold margin at FF. At the port ``scan_en`` may
 thus change up to about 1.7 ns after 60% of the period, and up to about

@@ -1,11 +1,11 @@
 name,figure,value
 pcv_cluster,bench_egress_beats_per_kcycle,1000
-pcv_cluster,cell_area_um2,3175.98
+pcv_cluster,cell_area_um2,3176.7
 pcv_cluster,core_area_um2,162117
 pcv_cluster,die_area_um2,166989
 pcv_cluster,excepted_endpoints,6835
 pcv_cluster,exceptions,12
-pcv_cluster,hold_slack_ns,0.005812
+pcv_cluster,hold_slack_ns,0.005811
 pcv_cluster,max_delays_ns,34.94
 pcv_cluster,period_ns,0.98
 pcv_cluster,power_mw,470.72
@@ -13,14 +13,14 @@ pcv_cluster,setup_slack_ns,0.017018
 pcv_cluster,synth_cells,12918
 pcv_cluster,throughput_gbps,522.449
 pcv_cluster,timed_endpoints,34085
-pcv_cluster,wire_length_um,526112
+pcv_cluster,wire_length_um,526121
 pcv_cluster_b,bench_egress_beats_per_kcycle,1000
-pcv_cluster_b,cell_area_um2,3176.12
+pcv_cluster_b,cell_area_um2,3176.7
 pcv_cluster_b,core_area_um2,162117
 pcv_cluster_b,die_area_um2,166989
 pcv_cluster_b,excepted_endpoints,6835
 pcv_cluster_b,exceptions,12
-pcv_cluster_b,hold_slack_ns,0.005812
+pcv_cluster_b,hold_slack_ns,0.005811
 pcv_cluster_b,max_delays_ns,34.829
 pcv_cluster_b,period_ns,0.943
 pcv_cluster_b,power_mw,485.989
@@ -28,7 +28,7 @@ pcv_cluster_b,setup_slack_ns,0.025595
 pcv_cluster_b,synth_cells,12918
 pcv_cluster_b,throughput_gbps,542.948
 pcv_cluster_b,timed_endpoints,34085
-pcv_cluster_b,wire_length_um,526113
+pcv_cluster_b,wire_length_um,526121
 pcv_partition,bench_cycles,3044
 pcv_partition,bench_egress_beats_per_kcycle,1000
 pcv_partition,cell_area_um2,6904.55

@@ -2,7 +2,7 @@
 
 similaun-pcv is the ingress checksum and length validator cluster of a 25.6 Tb/s switch ASIC, in ASAP7. A cluster, `pcv_cluster`, is eight copies of the hardened partition `pcv_partition` and a top that holds the AHB-Lite slave, the table-write broadcast and the drop counters. Each partition takes one 512-bit beat per core cycle on its west edge, checks the IPv4, UDP and TCP checksums and the IP and UDP lengths of every packet in three lanes, and gives the beat with its flags and a drop bit on its east edge seven cycles later. Revision A runs at 1.02 GHz (980 ps) and revision B, made from A's routed databases by timing ECO, at 1.06 GHz (943 ps).
 
-![routed cluster, revision A, run signoff-all-4 at f5310ce](runs/signoff-all-4.png)
+![routed cluster, revision A, run signoff-all-5 at 1963299](runs/signoff-all-5.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports and registers) and [doc/plan.rst](doc/plan.rst) (pipeline, floorplan, clocking, budgets). [doc/integration.rst](doc/integration.rst) describes the hand-off views, [doc/verification.rst](doc/verification.rst) the benches, coverage and mutants, and [doc/design_review.rst](doc/design_review.rst) the review of the plan. [runs/index.rst](runs/index.rst) lists every run with its record.
 
@@ -25,7 +25,7 @@ Since v1.0, ca36cd5 and fcdd791 fold script code that stood twice (revision B's 
 
 In v1.0 a core reset that entered while the fabric side was in reset set no `STATUS.error`, even when it cut a broadcast, and neither level timed `scan_en` in any sign-off mode. 9f67dce flags such a core reset in the core domain and keeps the flag through a fabric reset, and both levels' shift modes now time the tree of `scan_en` against a change at 40% to 60% of the shift period at the cluster's port (94b747a, 9f67dce, 4741c14). The cluster bench fails on the RTL before the change and passes after it ([signoff-all-2](runs/signoff-all-2.rst)).
 
-The partitions' RTL and flow inputs did not change, and their layouts are the same as before. Cluster A was laid out again with the new slave, and revision B made again from it. At f5310ce, `make signoff` ([signoff-all-4](runs/signoff-all-4.rst)) signed off all four configurations:
+The partitions' RTL and flow inputs did not change, and their layouts are the same as before. Cluster A was laid out again with the new slave, and revision B made again from it. At 1963299, `make signoff` ([signoff-all-5](runs/signoff-all-5.rst)) signed off all four configurations:
 
 | Configuration | Sign-off | Setup at SS | Hold at FF | Shift mode, setup at SS |
 |---|---|---|---|---|
@@ -34,18 +34,18 @@ The partitions' RTL and flow inputs did not change, and their layouts are the sa
 | `signoff/pcv_cluster.toml` (980 ps) | SIGNOFF PASS | +17.0 ps | +5.8 ps | +1,670.2 ps |
 | `signoff/pcv_cluster_b.toml` (943 ps) | SIGNOFF PASS | +25.6 ps | +5.8 ps | +1,670.2 ps |
 
-Every own check of that run passed but one: flat timing of the cluster through the partitions' netlists fails in shift mode at FF, by 2.6 ps of hold at revision A and 2.5 ps at B, on `scan_in[168]` into the first flip-flop of one of the top's chains (see Open). In the flat shift runs the tree of `scan_en` has 1,731.0 ps of setup margin at SS and 3,931.1 ps of hold margin at FF against the 40% to 60% window; [doc/integration.rst](doc/integration.rst) gives the figure to the chip.
+Every own check of that run passed: flat timing of the cluster through the partitions' netlists in both modes at SS and FF at both revisions (the run of revision B a second time, by hand, after two of its sessions were killed for memory; see the record), scan shift of every chain, the four-state reset simulation, the floorplan check, revision B's equivalence, the clock-pin slew report, the targets check and the hand-off views. In the flat shift runs the tree of `scan_en` has 1,731.1 ps of setup margin at SS and 3,931.1 ps of hold margin at FF against the 40% to 60% window; [doc/integration.rst](doc/integration.rst) gives the figure to the chip. Both clusters were then signed off under the release bars as well (`signoff run --release`, SIGNOFF PASS for both, every recorded figure matched), as the partitions were in release-1.0.
 
-On the way, the first sign-off of the new cluster ([signoff-all-4](runs/signoff-all-4.rst), at 410ff9f) failed on two shorts and on crossings. The cluster's further try after shorts against the power grid (56510e3) had moved a flip-flop under other nets' M2 wires; f5310ce routes those nets again too. Shift mode is now searched for crossings, and the new flag is a crossing of its own; f5310ce lists both in the cluster configurations.
+On the way, the first sign-off of the new cluster ([signoff-all-4](runs/signoff-all-4.rst), at 410ff9f) failed on two shorts and on crossings. The cluster's further try after shorts against the power grid (56510e3) had moved a flip-flop under other nets' M2 wires; f5310ce routes those nets again too. Shift mode is now searched for crossings, and the new flag is a crossing of its own; f5310ce lists both in the cluster configurations. At f5310ce all four configurations passed sign-off, but flat timing of both clusters missed hold in shift mode at FF by 2.6 ps (A) and 2.5 ps (B), from `scan_in[168]` into the first flip-flop of one of the top's chains: the flat run launches the core scan inputs 16.9 ps earlier than the cluster's own timing, and the flow's last hold round had left that path at +6.4 ps against its 6 ps target. Since 5b1451d that round takes the first scan flip-flop behind each of the top's scan inputs to 15 ps at FF in revision A (in signoff-all-5, six such flip-flops; the round added nine hold buffers for them and for two other endpoints); revision B keeps revision A's cells and its round's 6 ps target, since a hold buffer that the higher target added there could not be legalized among revision A's fixed cells in a trial.
 
 ## Targets and measured results
 
-Every figure is from run [signoff-all-4](runs/signoff-all-4.rst), at f5310ce: sign-off's report for the timing, drop, power and skew rows, the project's flat timing for the flat figures, `make targets` and `make clock-report` for the rest. The partitions' layouts are those of release-1.0 and give the same figures.
+Every figure is from run [signoff-all-5](runs/signoff-all-5.rst), at 1963299: sign-off's report for the timing, drop, power and skew rows, the project's flat timing for the flat figures, `make targets` and `make clock-report` for the rest. The partitions' layouts are those of release-1.0 and give the same figures.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
 | core clock | 980 ps (A), 943 ps (B), setup at SS | partition +6.1 ps, cluster +17.0 ps | partition +5.3 ps, cluster +25.6 ps |
-| hold | 8 ps uncertainty, every corner | partition +6.0 ps at FF, cluster +5.8 ps at FF; flat in func mode +5.2 ps at FF, setup +8.5 ps at SS; **missed flat in shift mode at FF: -2.6 ps** | partition +6.0 ps, cluster +5.8 ps; flat in func mode +5.2 ps at FF, setup +7.7 ps at SS; **missed flat in shift mode at FF: -2.5 ps** |
+| hold | 8 ps uncertainty, every corner | partition +6.0 ps at FF, cluster +5.8 ps at FF; flat in func mode +5.2 ps at FF, setup +8.5 ps at SS; flat in shift mode +6.1 ps at FF | partition +6.0 ps, cluster +5.8 ps; flat in func mode +5.2 ps at FF, setup +7.7 ps at SS; flat in shift mode +5.1 ps at FF |
 | throughput | 522 Gb/s at 980 ps, 543 Gb/s at 943 ps | 522.45 Gb/s, one beat per cycle | 542.95 Gb/s |
 | latency | constant, at most 10 cycles | 7 cycles on every beat of both benches (CI) | the same RTL |
 | partition utilization | 52% at RTL freeze | 51.7% at placement (56.6% final, fill and decaps aside) | unchanged |
@@ -53,11 +53,11 @@ Every figure is from run [signoff-all-4](runs/signoff-all-4.rst), at f5310ce: si
 | SLVT share | at most 28% per level | partition 15.8%, cluster top 12.2% | 15.9%, 12.2% |
 | scan chains | at most 400 flops | 170 chains, longest 389; every chain shifted in simulation | the same chains |
 | channels | at most 12 um | 10.09 um | unchanged |
-| revision B changes | at most 5% of each level's instances, nothing frozen | | partition 122 of 49,527 (limit 2,476), cluster 25 of 26,381 (limit 1,319); 0 frozen changes; every round proved equal to the synthesised netlist |
+| revision B changes | at most 5% of each level's instances, nothing frozen | | partition 122 of 49,527 (limit 2,476), cluster 21 of 26,388 (limit 1,319); 0 frozen changes; every round proved equal to the synthesised netlist |
 | static IR drop, VDD / VSS | 0.5% partition, 2.5% cluster | 0.355% / 0.315%; cluster 1.93% / 1.95% | 0.365% / 0.324%; cluster 1.99% / 2.01% |
 | power at SS, workload | | partition 58.1 mW, cluster 470.7 mW (memory power an estimate) | 60.0 mW, 486.0 mW |
 | port skew | 5% of the period | partition 40.2 ps in func mode, 77.6 ps of 500 ps in shift mode, where `scan_en` reaches every register; cluster 8.8 ps on `core_clk` and 39.1 ps of 100 ps on `fabric_clk` | the same |
-| size | about 25,000 placed cells and five SRAMs for each partition, about 11,000 cells for the top, about 211,000 cells and 40 SRAMs for the cluster | missed: partition 49,527 cells and 4 memories, top 26,381 cells, cluster 422,597 cells and 32 memories | top 26,383, cluster 422,599 |
+| size | about 25,000 placed cells and five SRAMs for each partition, about 11,000 cells for the top, about 211,000 cells and 40 SRAMs for the cluster | missed: partition 49,527 cells and 4 memories, top 26,388 cells, cluster 422,604 cells and 32 memories | the same |
 | clock-pin slew at TT | 60 ps on every clock pin | partition 53.8 ps; cluster 45.4 ps (registers), 32.2 ps (clock gates), 29.0 ps (partition clock pins) | the same |
 
 The size row misses the estimates by about twice. ASAP7's flip-flops have only an inverted output and its gates are small, so the partition holds 9,036 inverters and 23,350 other gates around its 7,784 flip-flops. The repairs of timing, hold and slew and the clock tree add 9,088 buffers (signoff-all-2). Three lanes need one table memory and three context memories, not five SRAMs. The top's count is mostly port buffers (9,213 in the cluster's placement in signoff-all-2) and hold buffers.
@@ -66,10 +66,10 @@ DRC is run by sign-off on a sample of windows (36 of the partition's 176, 346 of
 
 ## Open
 
-- **Flat timing in shift mode at FF (missed).** `make flat-timing` and `make cluster-b-flat-timing` fail: hold -2.6 ps (A) and -2.5 ps (B) from `scan_in[168]` into `u_counters/g_part[4].g_counter[2].count_q[6]`, the first flip-flop of one of the top's chains, with two more such paths at +0.4 and +0.8 ps ([signoff-all-4](runs/signoff-all-4.rst)). Sign-off passes them: the flat run takes the scan inputs' delays against a register near the mean clock arrival of all the flat cluster's registers (539.2 ps at FF), the cluster's own timing against one of the top's (556.1 ps at FF in an OpenROAD session of the project's own, which gives the path +14.4 ps). The flow's last hold round left it at +6.4 ps against its target of 6.0 ps with an 8 ps band, which does not cover the 16.9 ps between the two references; release-1.0's layout passed these paths flat with +7.2 ps. Closing them needs about 9 ps more delay into the first flip-flop of each of the top's core chains on cluster A's routed database, then revision B and both cluster sign-offs again. A trial of a 15 ps target for those endpoints in the last hold round, not landed, closed cluster A's flat timing (+6.1 ps, sign-off still PASS), but revision B's path hold round could then not place a new hold buffer among revision A's fixed cells (DPL-0036); see the end of [signoff-all-4](runs/signoff-all-4.rst).
 - **Merged check of the ECO routing rounds.** `eco_check` in `flow/scripts/eco_common.tcl` reads a violation's names as a Tcl list, which drops the escapes of names such as `g_part\[3\]`, so a violation against a changed cell with such a name counts as "elsewhere" and is not routed again. It let the two shorts of signoff-all-4's first run through; f5310ce covers the one stage that moves such cells (`flow/cluster/power_shorts.tcl`). The file is an input of the partition's ECO stages and of the cluster's route stage, so the mend waits for a full rebuild; sign-off's routing and lvs checks judge every layout meanwhile.
 - **Release run time.** The release run took 6 h 14 min on this machine, partly while other work shared it, against the aim of under five hours; about 4 h 56 min when it had the machine alone ([signoff-all-1](runs/signoff-all-1.rst)). The cluster's detailed route at 8 threads is the longest step.
-- **Clusters under the release bars.** `signoff run --release` was run on both partitions (SIGNOFF PASS) but not on the two clusters.
+- **Scan input reference of flat timing.** The flat run takes the core scan inputs' delays against a register near the mean clock arrival of all the flat cluster's registers, 16.9 ps earlier at FF than the top register that the cluster's own timing uses. The flow's hold rounds see only the latter. Since 5b1451d revision A's last hold round gives the top's first scan flip-flops 15 ps for it; revision B's round does not, and its flat margin in shift mode at FF, +5.1 ps ([signoff-all-5](runs/signoff-all-5.rst)), rests on revision A's cells.
+- **make signoff's flat timing lock.** df41b52 makes the two flat timing steps take turns, after two of revision B's sessions were killed for memory in signoff-all-5; no whole `make signoff` has run with it yet.
 - **Surviving mutants.** Three mutants survive the benches, each argued in [doc/verification.rst](doc/verification.rst): a select bit that Verilator's two-state model cannot show, a reserved table bit, and a history valid bit that no port can see.
 - **Estimates.** Memory timing and power rest on the SRAMs' typical views, scaled to SS and FF by ratios measured on ASAP7's own cells. The partition's timing views and the cluster's carry no OCV (`write_timing_model` drops derates; the partition's views widen each input's checks by what the derates take, see [doc/integration.rst](doc/integration.rst)).
 - **DRC sampling.** Sign-off's deck runs on a drawn sample of windows; "clean" means clean on those windows.
