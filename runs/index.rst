@@ -429,7 +429,7 @@ own lines, the diagnosis and what followed.
      - 0 (sign-off deck, sampled windows)
      - 49,527 cells (partition), 26,381 (cluster A top), 26,383 (cluster B top)
    * - :doc:`signoff-all-5`
-     - 1963299 (make signoff; flat timing of revision B started again by hand)
+     - 1963299 (make signoff; flat timing of revision B started again by hand) and e3b51a3 (make signoff again, every step passed)
      - both, both revisions
      - all four configurations SIGNOFF PASS after cluster A's last hold round takes the top's first scan flip-flops to 15 ps at FF; flat timing of both clusters passes in every mode and corner; every own check passes; both clusters SIGNOFF PASS under the release bars
      - +6.1 / +5.3 partition, +17.0 / +25.6 cluster (sign-off, A / B)

@@ -197,8 +197,8 @@ Sign-off
 
 The partitions' layouts did not change, and their figures are those of
 :doc:`signoff-all-4`. The clusters' timing, power and drop figures are also
-the same to the digits shown; the top's worst paths are not the ones that
-the round changed. The cluster's cell area is 3,176.7 um2 (3,175.98 in
+the same to the digits shown; the worst paths were not compared with those
+of that run. The cluster's cell area is 3,176.7 um2 (3,175.98 in
 :doc:`signoff-all-4`), its wire length 526,121 um. The frozen check of
 revision B counted 0 cells added and 21 resized, and no other change. Port
 skew is 8.8 ps on ``core_clk`` (limit 49 ps, 47.15 ps in revision B) and 39.1
@@ -286,3 +286,64 @@ run's ``--record`` had written to ``runs/signoff.csv``, and every one
 matched. Together with the partitions' runs under the release bars in
 :doc:`release-1.0` (their layouts have not changed since), all four
 configurations have now passed them.
+
+A second whole run, at e3b51a3
+------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` ran once more in the same work tree at
+e3b51a3, which holds df41b52, with nothing changed by hand while it ran.
+Every layout was current (``make`` found nothing to do), and the run
+repeated every sign-off and own check on them:
+
+.. code-block:: text
+
+   partition                     2 s  exit 0
+   cluster-synth                 2 s  exit 0
+   partition-b                   2 s  exit 0
+   cluster                       3 s  exit 0
+   cluster-b                     4 s  exit 0
+   cluster-b-equiv             104 s  exit 0
+   partition-b-equiv           126 s  exit 0
+   signoff-partition          1549 s  exit 0
+   reset-xcheck                  6 s  exit 0
+   signoff-partition-b        1603 s  exit 0
+   scan-shift                  126 s  exit 0
+   check-floorplan              11 s  exit 0
+   signoff-cluster            3738 s  exit 0
+   signoff-cluster-b          3789 s  exit 0
+   flat-timing                 332 s  exit 0
+   flat-timing-b               603 s  exit 0
+   scan-shift-cluster-b        670 s  exit 0
+   scan-shift-cluster         1337 s  exit 0
+   clock-report                132 s  exit 0
+   clock-report-cases          108 s  exit 0
+   targets                      14 s  exit 0
+   targets-cases                19 s  exit 0
+   handoff                       4 s  exit 0
+
+   PASS cluster-b-equiv
+   PASS partition-b-equiv
+   SIGNOFF PASS pcv_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS reset-xcheck
+   SIGNOFF PASS pcv_partition_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS scan-shift
+   PASS check-floorplan
+   SIGNOFF PASS pcv_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pcv_cluster_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS flat-timing
+   PASS flat-timing-b
+   PASS scan-shift-cluster-b
+   PASS scan-shift-cluster
+   PASS clock-report
+   PASS clock-report-cases
+   PASS targets
+   PASS targets-cases
+   PASS handoff
+
+The two flat timing steps took turns under the lock: revision B's step
+waited for revision A's, and its 603 s include that wait. Both passed, with
+the figures of the first run (shift mode at FF: scan inputs +6.1 ps in A,
++5.1 ps in B). The ``--record`` output was identical to the file committed
+with this record. ``make signoff`` ended with exit 0, every line SIGNOFF PASS or PASS.
+The hand-off step found nothing to redo (4 s): its inputs had not changed
+since the first run.

@@ -34,7 +34,7 @@ The partitions' RTL and flow inputs did not change, and their layouts are the sa
 | `signoff/pcv_cluster.toml` (980 ps) | SIGNOFF PASS | +17.0 ps | +5.8 ps | +1,670.2 ps |
 | `signoff/pcv_cluster_b.toml` (943 ps) | SIGNOFF PASS | +25.6 ps | +5.8 ps | +1,670.2 ps |
 
-Every own check of that run passed: flat timing of the cluster through the partitions' netlists in both modes at SS and FF at both revisions (the run of revision B a second time, by hand, after two of its sessions were killed for memory; see the record), scan shift of every chain, the four-state reset simulation, the floorplan check, revision B's equivalence, the clock-pin slew report, the targets check and the hand-off views. In the flat shift runs the tree of `scan_en` has 1,731.1 ps of setup margin at SS and 3,931.1 ps of hold margin at FF against the 40% to 60% window; [doc/integration.rst](doc/integration.rst) gives the figure to the chip. Both clusters were then signed off under the release bars as well (`signoff run --release`, SIGNOFF PASS for both, every recorded figure matched), as the partitions were in release-1.0.
+Every own check of that run passed: flat timing of the cluster through the partitions' netlists in both modes at SS and FF at both revisions (the run of revision B a second time, by hand, after two of its sessions were killed for memory; a second whole `make signoff` at e3b51a3, with the flat steps taking turns (df41b52), then passed every step unaided; see the record), scan shift of every chain, the four-state reset simulation, the floorplan check, revision B's equivalence, the clock-pin slew report, the targets check and the hand-off views. In the flat shift runs the tree of `scan_en` has 1,731.1 ps of setup margin at SS and 3,931.1 ps of hold margin at FF against the 40% to 60% window; [doc/integration.rst](doc/integration.rst) gives the figure to the chip. Both clusters were then signed off under the release bars as well (`signoff run --release`, SIGNOFF PASS for both, every recorded figure matched), as the partitions were in release-1.0.
 
 On the way, the first sign-off of the new cluster ([signoff-all-4](runs/signoff-all-4.rst), at 410ff9f) failed on two shorts and on crossings. The cluster's further try after shorts against the power grid (56510e3) had moved a flip-flop under other nets' M2 wires; f5310ce routes those nets again too. Shift mode is now searched for crossings, and the new flag is a crossing of its own; f5310ce lists both in the cluster configurations. At f5310ce all four configurations passed sign-off, but flat timing of both clusters missed hold in shift mode at FF by 2.6 ps (A) and 2.5 ps (B), from `scan_in[168]` into the first flip-flop of one of the top's chains: the flat run launches the core scan inputs 16.9 ps earlier than the cluster's own timing, and the flow's last hold round had left that path at +6.4 ps against its 6 ps target. Since 5b1451d that round takes the first scan flip-flop behind each of the top's scan inputs to 15 ps at FF in revision A (in signoff-all-5, six such flip-flops; the round added nine hold buffers for them and for two other endpoints); revision B keeps revision A's cells and its round's 6 ps target, since a hold buffer that the higher target added there could not be legalized among revision A's fixed cells in a trial.
 
@@ -69,7 +69,6 @@ DRC is run by sign-off on a sample of windows (36 of the partition's 176, 346 of
 - **Merged check of the ECO routing rounds.** `eco_check` in `flow/scripts/eco_common.tcl` reads a violation's names as a Tcl list, which drops the escapes of names such as `g_part\[3\]`, so a violation against a changed cell with such a name counts as "elsewhere" and is not routed again. It let the two shorts of signoff-all-4's first run through; f5310ce covers the one stage that moves such cells (`flow/cluster/power_shorts.tcl`). The file is an input of the partition's ECO stages and of the cluster's route stage, so the mend waits for a full rebuild; sign-off's routing and lvs checks judge every layout meanwhile.
 - **Release run time.** The release run took 6 h 14 min on this machine, partly while other work shared it, against the aim of under five hours; about 4 h 56 min when it had the machine alone ([signoff-all-1](runs/signoff-all-1.rst)). The cluster's detailed route at 8 threads is the longest step.
 - **Scan input reference of flat timing.** The flat run takes the core scan inputs' delays against a register near the mean clock arrival of all the flat cluster's registers, 16.9 ps earlier at FF than the top register that the cluster's own timing uses. The flow's hold rounds see only the latter. Since 5b1451d revision A's last hold round gives the top's first scan flip-flops 15 ps for it; revision B's round does not, and its flat margin in shift mode at FF, +5.1 ps ([signoff-all-5](runs/signoff-all-5.rst)), rests on revision A's cells.
-- **make signoff's flat timing lock.** df41b52 makes the two flat timing steps take turns, after two of revision B's sessions were killed for memory in signoff-all-5; no whole `make signoff` has run with it yet.
 - **Surviving mutants.** Three mutants survive the benches, each argued in [doc/verification.rst](doc/verification.rst): a select bit that Verilator's two-state model cannot show, a reserved table bit, and a history valid bit that no port can see.
 - **Estimates.** Memory timing and power rest on the SRAMs' typical views, scaled to SS and FF by ratios measured on ASAP7's own cells. The partition's timing views and the cluster's carry no OCV (`write_timing_model` drops derates; the partition's views widen each input's checks by what the derates take, see [doc/integration.rst](doc/integration.rst)).
 - **DRC sampling.** Sign-off's deck runs on a drawn sample of windows; "clean" means clean on those windows.
